@@ -1,0 +1,248 @@
+Specification
+=============
+
+Murre-TFP is the track-finding processor of a proton CT telescope readout
+chip. It reads a four-station strip telescope, two stations before the
+patient and two after, each with x, u and v layers of 512 strips at 0 and
+±60 degrees. It masks dead strips, finds clusters, holds them for up to 64
+frames in eight 256x64 SRAMs, pairs x, u and v clusters into space points,
+and builds, matches and resolves entry and exit tracks. It is one flat block,
+``murre_tfp``, on IHP SG13G2 at 117.5 MHz, inside an L-shaped outline. The
+ports, registers, record formats and cycle counts are given in
+:doc:`interface`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14
+
+   * - Unit
+     - Function
+     - Cycles
+   * - ``tfp_hit_input``
+     - input register, segment count, framing check, mask read and AND,
+       mask access from AXI, post-reset mask sweep
+     - 2
+   * - ``tfp_cluster_finder``
+     - 4-strip block lookups, merge across blocks and segments, width cut,
+       priority encoding to six clusters, record formatting
+     - 4
+   * - ``tfp_cluster_store``
+     - layer accumulation to eight records, row writes, 64 frame slots,
+       busy and loss counting, read arbitration, read-data registers,
+       station and bank select
+     - write 2, read 3
+   * - ``tfp_stereo_matcher``
+     - use counts, ``PAIR_WIDTH`` x-u pairs a cycle against all eight v
+       clusters, choice of four space points per station
+     - 2·P + 3 a station
+   * - ``tfp_track_builder``
+     - entry and exit tracks under angular gates, entry-exit matching on
+       projected position and scattering angle, one-to-one resolution,
+       record formatting
+     - 13 after station 3
+   * - ``tfp_track_output``
+     - 64-bit valid/ready output with a skid register
+     -
+   * - ``tfp_axi_regs``
+     - AXI4-Lite engine on ``axi_aclk``, register file and counters on
+       ``clk``
+     -
+   * - ``tfp_sram_256x64``, ``tfp_sram_64x64``, ``tfp_clock_gate``,
+       ``tfp_reset_sync``
+     - wrappers of RM_IHPSG13_1P_256x64_c2_bm_bist,
+       RM_IHPSG13_1P_64x64_c2_bm_bist, sg13g2_slgcp_1 and the reset
+       synchronizer
+     -
+
+Pipeline schedule
+~~~~~~~~~~~~~~~~~
+
+Edges are counted from the edge that accepts a segment (edge A). The
+schedule fixes both frozen latencies, so every unit keeps exactly its share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - A
+     - segment and count in the input register; mask SRAM reads word *s*
+   * - A+1
+     - masked segment, count, close and abort flags to the finder
+   * - A+5
+     - up to six records of the segment to the store
+   * - A+6
+     - records appended to the layer accumulator
+   * - A+7
+     - at the layer's last segment: row write registers loaded (address,
+       128 bits of data, enables of one station's two SRAMs), and the
+       station's written status updated; the SRAMs write at A+8. The header
+       row follows one cycle later.
+   * - W+1 … W+3
+     - with W the edge of the status update: the matcher's read address
+       registers for the station's x, u and v rows (station 0 also reads its
+       header row after them); each read is refused in a cycle in which a
+       write takes that station, and is issued one cycle later
+   * - W+4 … W+6
+     - operand registers loaded, three cycles after each address
+   * - W+7 … W+6+P
+     - pass one: use counts
+   * - W+7+P … W+6+2P
+     - pass two: pair candidates, running best four
+   * - W+8+2P
+     - the station's points to the builder
+   * - B+1 … B+13
+     - with B the edge that delivers station 3's points: exit tracks (pair
+       scores, four resolve steps), matches (quantities, scores, four
+       resolve steps), first record in the output register at B+13
+
+For segment 47 of a frame the sum is 1 + 4 + 2 + 8 + 2·P + 13 = 28 + 2·P
+edges, 36 for four protons at ``PAIR_WIDTH`` = 4.
+
+The matcher holds two sets of row registers, so the next station's reads
+overlap the current station's passes. A station then takes 2·P pass cycles,
+two to select its points and one to turn round.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Every signal below is driven from a register, except the read grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - From, to
+     - Signals
+     - Meaning
+   * - hit input, finder
+     - ``seg_valid``, ``seg_data[127:0]``, ``seg_count[5:0]``,
+       ``seg_close``, ``seg_abort``
+     - masked segment; ``seg_close`` on the frame's last segment (count 47
+       or an early ``hit_last``), ``seg_abort`` with it when the frame is
+       aborted
+   * - finder, store
+     - ``fnd_valid``, ``fnd_count[5:0]``, ``fnd_close``, ``fnd_abort``,
+       ``fnd_records[95:0]``, ``fnd_number[2:0]``, ``fnd_overflow``
+     - the segment's records, packed from record 0, and whether the
+       six-cluster limit dropped a kept cluster
+   * - store, matcher
+     - ``head_valid``, ``head_slot[5:0]``, ``head_written[2:0]``,
+       ``abort_pulse``, ``abort_slot[5:0]``
+     - oldest frame, the number of its stations whose rows are all written
+       (4 once the frame is complete), and the slot of an aborted frame
+   * - matcher, store
+     - ``rd_request``, ``rd_station[1:0]``, ``rd_slot[5:0]``,
+       ``rd_row[1:0]``, ``head_done``
+     - read request, and the end of station 3 of the oldest frame
+   * - store, matcher
+     - ``rd_grant`` (combinational), ``rd_data[127:0]``
+     - the request loads the address register at this edge;
+       ``rd_data`` is the selected row, valid two edges after the grant
+       edge, to be loaded into the operand register at the third
+   * - matcher, builder
+     - ``pts_valid``, ``pts_ready``, ``pts_station[1:0]``,
+       ``pts_frame[15:0]``, ``pts_number[2:0]``, ``pts_x[39:0]``,
+       ``pts_d[43:0]``, ``pts_flush``
+     - a station's points in rank order; ``pts_flush`` drops every point
+       of the frame being assembled (an aborted frame)
+   * - builder, output
+     - ``rec_valid``, ``rec_ready``, ``rec_data[63:0]``
+     - track records
+   * - registers, units
+     - ``cfg_stereo_offset[9:0]``, ``cfg_stereo_window[3:0]``,
+       ``cfg_width_max[4:0]``, ``cfg_gate_tx[3:0]``, ``cfg_gate_ty[3:0]``,
+       ``cfg_gate_scat[4:0]``, ``cfg_gate_pos[5:0]``,
+       ``cfg_proj_gain[2:0]``
+     - configuration
+   * - units, registers
+     - ``inc_lost``, ``inc_framing``, ``inc_cluster_overflow``,
+       ``inc_point_overflow``, ``inc_track``, ``frame_number[15:0]``,
+       ``store_busy``
+     - one-cycle counter increments and status
+   * - registers, hit input
+     - ``mask_request``, ``mask_write``, ``mask_address[7:0]``,
+       ``mask_wdata[31:0]``, ``mask_wstrb[3:0]``
+     - one mask access ({*s*, *k*}); held until ``mask_done``
+   * - hit input, registers
+     - ``mask_done``, ``mask_rdata[31:0]``, ``core_ready``
+     - one-cycle completion with read data, and the end of the sweep
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_store.u_bank[s][b]``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - cluster store, station *s* = 0..3, bank *b* = 0..1
+   * - ``u_hit.u_mask[h]``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - strip mask, strips 64·*h* to 64·*h* + 63 of every segment
+
+A store address is {slot[5:0], row[1:0]}. Rows 0 to 2 hold layers x, u and
+v, and row 3 the station header. Bank 0 holds records 0 to 3 of a layer,
+record *k* in bits 16·*k* + 15 to 16·*k*, and bank 1 records 4 to 7. One
+address read from both banks of a station returns a whole layer. Rows are
+written whole, so the bit masks are tied high, and empty record places are
+written as zero.
+
+.. list-table:: Header row, bank 0 (bank 1 is zero)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - frame number
+   * - 19:16, 23:20, 27:24
+     - x, u and v cluster counts, 0 to 8
+   * - 30:28
+     - x, u and v overflow flags
+
+The row-write bus is shared by all eight banks, since one row is written at
+a time. Store writes win over reads on the same station's macros.
+
+Slots are taken and freed in order, so they form a circular queue: segment 0
+passing the write stage takes the slot after the newest, the matcher frees
+the oldest when it finishes station 3, and an abort frees the newest, which
+is always the aborted frame. The abort is carried with the aborted frame's
+last segment through the finder, so the store acts on it after the frame's
+last row and before the next frame's segment 0.
+
+The withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist is absent from the project's
+kit copy, so it cannot be instantiated.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` comes from the link receiver in the notch. ``axi_aclk`` is ``clk``
+divided by two outside the block, with rising edges on every second rising
+edge of ``clk``. Both are timed together as related clocks. The register
+file, counters and datapath run on ``clk``, and only the AXI4-Lite engine on
+``axi_aclk``. Requests and responses between the two are timed synchronous
+paths held in registers that change only on their own clock's edges.
+
+The ``clk`` domain is reset by ``rst_n`` through ``tfp_reset_sync``
+(asserted at once, released after two ``clk`` edges). The AXI engine is
+reset synchronously from two-flop synchronizers of ``axi_aresetn`` and of
+``rst_n`` on ``axi_aclk``, so its ready and valid outputs and its request
+registers change only at ``axi_aclk`` edges. A core reset alone makes the
+engine drop its ready outputs at an ``axi_aclk`` edge and answer an open
+transaction with SLVERR. An AXI reset alone cannot cut a request to the core
+in half, because the request, address and data registers change together at
+one ``axi_aclk`` edge. The core raises ``core_ready`` when the mask sweep has
+written word 63, and the engine accepts nothing until it sees it.
+
+Clock gates (``tfp_clock_gate``, sg13g2_slgcp_1) gate the register banks of
+the finder, matcher and track builder, with the test enable driven by
+``scan_en``. In ``shift`` both clock ports carry a 20 MHz shift clock,
+``scan_en`` and ``test_mode`` are 1, and ``test_mode`` routes the reset ports
+past the synchronizers.
