@@ -375,8 +375,9 @@ Signed fields are two's complement. The gate registers are limited so that
 every field holds its full range: GATE_TX and GATE_TY to 15, GATE_POS to 63.
 GATE_SCAT (at most 31) bounds a quantity that the record does not carry.
 
-Records leave in frame order. ``trk_valid`` stays 1 and ``trk_data`` stays
-unchanged until the record is taken. ``trk_ready`` may stay low for any time.
+Records leave in frame order. ``trk_valid`` stays 1 and ``trk_data`` and
+``trk_last`` stay unchanged until the record is taken. While ``trk_valid`` is
+0, ``trk_data`` and ``trk_last`` are 0. ``trk_ready`` may stay low for any time.
 The store then fills, ``busy`` rises, and frames that start meanwhile are
 lost.
 
@@ -484,6 +485,9 @@ any write to a counter clears it.
      - mask words, see below
 
 Counters saturate at 0xFFFF. Writing any value to a counter (RC) clears it.
+CLUSTER_OVERFLOWS and POINT_OVERFLOWS count nothing for a lost frame. For an
+aborted frame, whether the layers and stations handled before the abort are
+counted is not specified.
 
 An access to any other address is answered with SLVERR, and a read then
 returns 0. A write to ID or FRAME_NUMBER is ignored and answered OKAY.
@@ -505,7 +509,9 @@ write data independently, in either order, and performs the write once it
 holds both. When it is idle and holds both parts of a write, the write is
 served before any read. ``s_axi_arready`` is 1 only while the engine is idle
 and holds neither part of a write. Every accepted write gets exactly one B
-response and every accepted read exactly one R response.
+response and every accepted read exactly one R response. ``s_axi_rdata`` and
+``s_axi_rresp`` are 0 while ``s_axi_rvalid`` is 0, and ``s_axi_bresp`` is 0
+while ``s_axi_bvalid`` is 0.
 
 The engine accepts nothing (AWREADY, WREADY and ARREADY are 0) while either
 reset is seen, and after a core reset until the core reports that its mask

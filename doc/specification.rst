@@ -246,3 +246,96 @@ the finder, matcher and track builder, with the test enable driven by
 ``scan_en``. In ``shift`` both clock ports carry a 20 MHz shift clock,
 ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` routes the reset ports
 past the synchronizers.
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built for the kit's fanout limit of 8 and balanced to each
+other at the registers within 100 ps. The SRAMs are clocked ahead of the
+registers that feed and read them. Their read access is 5.2 ns at the slow
+corner, and their address and data hold requirement is 0.85 to 1.05 ns
+there, so an early SRAM clock of 0.5 to 1 ns helps both paths.
+
+Floorplan
+---------
+
+The outline is an L. The link receiver occupies a notch of 40% of the width
+by 45% of the height at the lower right. Hit inputs enter on the notch's two
+inner edges, track output and status leave on the top edge, and AXI, reset
+and scan ports are on the left edge.
+
+.. code-block:: text
+
+   +------------------------------------------------------------------+
+   | [S2 b0 R0]  :  vertical  :  [S3 b0 R0]  | trk_ pins, busy,       |
+   |  channel S2 :  channel   :   channel S3 | frame_lost; track      |
+   | [S2 b1 MX]  :  >= 200 um :  [S3 b1 MX]  | builder and output     |
+   | s_axi_, scan,      matcher,                                      |
+   | rst pins           store control        [mask 1 R0]              |
+   | [S1 b0 R0]                               channel                 |
+   |  channel S1        finder               [mask 0 MX]              |
+   | [S1 b1 MX]                               row band, hit_ pins     |
+   | [S0 b0 R0]         hit_ pins   +----------------------------------+
+   |  channel S0        and clk     |                                  |
+   | [S0 b1 MX]                     |      notch: link receiver        |
+   +--------------------------------+----------------------------------+
+
+The SRAM pins are on one long edge, at the bottom in R0. Each station's two
+banks face each other across a channel of about 100 µm that holds the
+read-data registers and the row-write drivers. Macros keep R0 or MX, never a
+quarter turn, so that their upright Metal4 supply pins meet horizontal
+Metal5 straps. Metal1 to Metal4 are blocked over the macros, so the channel
+between stations 2 and 3 carries every wire from station 2 and from the left
+mouth of station 3 down to the matcher, and it is at least 200 µm wide. The
+mask pair faces its own channel above the notch, with a band of cell rows at
+least 60 µm deep between it and the notch's top edge, where the hit inputs
+are registered. The matcher and store control sit in the middle, where the
+channel mouths meet, the finder by the notch's inner corner, and the track
+builder and output at the upper right under the track pins.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78 µm, 93,181 µm²
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36 µm, 50,489 µm²
+   * - ten macros
+     - 846,424 µm²
+
+The L's area is the synthesized cell area plus the macro area over the
+starting utilization of 53%. The bounding box is W x H with the notch cut
+out, so the L has 0.82·W·H. The notch must stay wider than a macro with
+20 µm halos on both sides (824.5 µm), which sets W ≥ 2,062 µm. The left
+column holds three stations of two banks with their channels
+(6 x 118.78 + 3 x 100 = 1,013 µm) and the matcher band between stations 1
+and 2, which sets H ≥ 1,400 µm or so. The top row holds stations 2 and 3
+and their channel (2 x 784.48 + 200 = 1,769 µm) and the builder beside
+them. The measured outline is given in the run records.
+
+Power grid
+----------
+
+Metal1 rails run horizontally, as do the Metal5 straps, so the rails join
+vertical TopMetal1 straps through via stacks at every crossing. The Metal5
+straps join the TopMetal1 straps into a mesh and cross each SRAM's vertical
+Metal4 supply pins (VDD!, VDDARRAY! and VSS!), with VDDARRAY joined to VDD.
+The block's supply pins are the TopMetal1 straps. TopMetal2 is left to the
+chip, whose TopMetal2 straps cross the block's TopMetal1 straps and feed it
+at the pitch given in :doc:`integration`. Static drop is judged from those
+crossings against 3% on each rail.
+
+Size
+----
+
+The unit budgets add up to about 31,000 cells of synthesized netlist,
+buffers and ties aside. Scan, the clock trees, hold delay cells and repair
+add 15 to 20% of area later. ``PAIR_WIDTH`` is set, among the widths that
+meet the throughput and latency goals (4 to 8, see :doc:`interface`,
+Latency and throughput), to the one whose first synthesis is nearest 31,000
+cells.

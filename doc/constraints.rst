@@ -1,0 +1,183 @@
+Constraints
+===========
+
+Murre-TFP is timed in two modes. In ``func`` the core runs on ``clk`` at
+117.5 MHz and the AXI4-Lite engine on ``axi_aclk`` at 58.75 MHz. In ``shift``
+the tester drives one 20 MHz clock into both clock ports and the scan chains
+shift. Each mode has its own SDC file in ``constraints/``, and both source a
+shared file for uncertainty, derates and the port environment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``murre_tfp.func.sdc``
+     - functional clocks, case analysis, port budgets, reset bounds
+   * - ``murre_tfp.shift.sdc``
+     - shift clock, case analysis, tester budgets
+   * - ``murre_tfp.common.sdc``
+     - uncertainty, derates, drivers and loads, propagated clocks
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 38
+
+   * - Clock
+     - Mode
+     - Port
+     - Period, waveform
+     - Note
+   * - ``clk``
+     - func
+     - ``clk``
+     - 8.51 ns, {0 4.255}
+     - core clock
+   * - ``axi_aclk``
+     - func
+     - ``axi_aclk``
+     - 17.02 ns, {0 8.51}
+     - ``clk`` divided by two outside the block
+   * - ``shift_clk``
+     - shift
+     - ``clk``, ``axi_aclk``
+     - 50 ns, {0 25}
+     - tester shift clock
+
+``axi_aclk`` is created on its own port rather than derived, because the
+divider lies outside the block. Its rising edges coincide with every second
+rising edge of ``clk``, so both clocks start at 0 and every path between them
+is timed as a synchronous path. A path from ``clk`` to ``axi_aclk`` or back
+therefore has one ``clk`` period, 8.51 ns. The sign-off configuration lists
+the pair as related clocks, so the crossings check treats the request,
+response and ``core_ready`` registers between the two as timed paths.
+
+Every clock has a setup uncertainty of 0.26 ns and a hold uncertainty of
+0.05 ns. Cell and net delays are derated by 5% in both directions (0.95 early,
+1.05 late). The SRAM macros have Liberty views at all three corners, so they
+need no extra derate. Clocks are ideal until the tree is built and propagated
+afterwards.
+
+Port budgets
+------------
+
+Every input is driven by ``sg13g2_buf_4``, clock ports included, and every
+output carries 20 fF. Each interface's budget holds for its inputs and outputs
+alike, and every minimum delay is 0.
+
+.. list-table:: func
+   :header-rows: 1
+   :widths: 18 46 14 22
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget (ns)
+   * - Hit input
+     - ``hit_valid``, ``hit_data[127:0]``, ``hit_last``, ``hit_ready``
+     - ``clk``
+     - 3.0
+   * - Track output
+     - ``trk_ready``, ``trk_valid``, ``trk_data[63:0]``, ``trk_last``
+     - ``clk``
+     - 4.3
+   * - Status
+     - ``busy``, ``frame_lost``
+     - ``clk``
+     - 4.6
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - ``axi_aclk``
+     - 7.7
+   * - Test
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 1.702
+   * - Resets
+     - ``rst_n``, ``axi_aresetn``
+     - none
+     - bound of 8.51
+
+.. list-table:: shift
+   :header-rows: 1
+   :widths: 18 46 14 22
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget (ns)
+   * - Every port
+     - all inputs but the clocks and test controls, all outputs
+     - ``shift_clk``
+     - 10.0
+
+A budget is the time that the logic outside the block takes, counted from the
+mean arrival of the clock at the block's registers. Before the clock tree is
+built the clocks are ideal and the delays are set against the clock alone
+(``-clock clk``). Once the tree exists, ``at_mean_arrival`` from the sign-off
+helper finds, for each clock, the register whose clock pin lies nearest to the
+mean latency of all that clock's registers at every corner, and the delays are
+set with that pin as ``-reference_pin``. The outside then launches and
+captures at the same insertion delay as the block's own registers, so the
+budget does not grow or shrink with the tree. A registered input of the hit
+interface thus has 8.51 − 3.0 − 0.26 = 5.25 ns from the port to its register,
+and an AXI input 17.02 − 7.7 − 0.26 = 9.06 ns.
+
+Scan data ports are timed in ``func`` as well, because the scan data pins of
+the flops keep their setup and hold checks while ``scan_en`` is 0. They take a
+fifth of the ``clk`` period, the same share of the period that the tester has
+in ``shift`` (10 ns of 50 ns). The sign-off configuration states this budget
+for ``scan_in`` and ``scan_out``.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 12 46
+
+   * - Constraint
+     - Mode
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - func
+     - functional setting of the test controls
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - shift
+     - every flop takes its scan data, every clock gate is open, and both
+       reset ports pass their synchronizers
+   * - ``set_max_delay 8.51 -ignore_clock_latency -from`` ``rst_n``,
+       ``axi_aresetn``
+     - func
+     - the resets are asserted asynchronously and reach only reset
+       synchronizers, so they carry no clock and are bounded instead
+   * - ``set_false_path -hold -from`` ``rst_n``, ``axi_aresetn``
+     - func
+     - a hold check has no meaning without a launching clock
+
+There is no multicycle path, no false path inside one clock and no clock
+group. In ``shift`` the resets reach every register through the bypass that
+``test_mode`` selects, and they are timed as ordinary inputs with the tester's
+10 ns.
+
+Flow and sign-off
+-----------------
+
+Sign-off reads the SDC of each mode once, with ``clock_tree_built`` set to 1.
+The flow reads ``murre_tfp.func.sdc`` before placement and must read it again
+after clock tree synthesis, after setting ``::clock_tree_built`` to 1, so that
+clocks are propagated and the port budgets move to the mean arrival before
+timing repair.
+
+The flow sets ``::test_controls_free`` to 1 before it reads the file. The
+case analysis of ``func`` is then left out, ``scan_en`` and ``test_mode`` are
+timed as inputs, and the shift paths between scan flops and the reset bypass
+get setup and hold repair at the ``clk`` period. Sign-off holds them at 0 in
+``func`` and at 1 in ``shift``.
+
+The scan ports exist in the RTL from the first synthesis, with ``scan_out``
+tied low, so both SDC files can name them before the chains are stitched.

@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work
+started, by readings that each worked concrete cases through it by hand. A
+second reading of the plan followed (R2 rows). Each finding below has a fix
+in the specification or a reason for none, and a test or run that covers it.
+Runs of the testbench are named by their plusargs (``test=NAME``). Flow and
+sign-off runs are named by their make target and record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - serious
+     - A proton at strip 256 gives centroids of 512 in x, u and v, so
+       U + V − X = 512 and no pair passes u + v = x. Every proton gives 511
+       or a value next to it.
+     - The stereo test is \|U + V − X − offset\| ≤ window, with the offset
+       resetting to 511 and the window to 2 (at least 1 is needed).
+     - ``test=normal``: protons at the centre and the four corners of every
+       station, four points per station in RTL and model.
+   * - DR-2
+     - serious
+     - Four protons A to D plus ghosts (x_A, u_B, v_C) and (x_A, u_C, v_B).
+       A first-found cap of four keeps C, two ghosts and A, and drops B and
+       D.
+     - Every combination is tested first. Each x-u pair keeps its best v,
+       and the four pair candidates with the least sharing, then the
+       smallest residual, then pair order, are kept. The model uses the same
+       rule.
+     - ``test=normal`` (the ghost case, four tracks expected) and
+       ``test=random`` against the model.
+   * - DR-3
+     - serious
+     - At pair width 2 a four-proton frame took 52 cycles in the back end,
+       so a sustained stream filled the store and frame_cycles exceeded 48.
+     - Two sets of row registers overlap the next station's reads with the
+       current passes. With the two-pass choice (R2-4) a station takes
+       2·P + 3 cycles: 44 a frame at width 4, 76 at width 2, so width 2 is
+       not eligible.
+     - ``test=workload`` prints frame_cycles and lost_frames. The width
+       choice is recorded in ``runs/``.
+   * - DR-4
+     - serious
+     - Full-precision positions take 42 of 64 bits and leave 3-bit angles,
+       so an exit track moving 10 half-strips passes a ±16 gate and its
+       angle field wraps.
+     - The track record carries the entry position at full precision, four
+       5-bit angles and two 7-bit position residuals. GATE_TX and GATE_TY
+       are limited to 15 and GATE_POS to 63, so every field holds its range.
+     - ``test=gates``: tracks at both limits of every gate, every field
+       compared with the model.
+   * - DR-5
+     - serious
+     - A frame with ``hit_last`` at segment 30, or the partial frame after a
+       core reset, kept its slot until station 3 was matched, which never
+       happened. 64 such frames left ``busy`` high for good.
+     - Count 47 always closes a frame. A framing error aborts the frame, its
+       slot is freed in stream order, the matcher and builder drop it, and
+       no record carries its number.
+     - ``test=framing``: ``hit_last`` at segments 5, 30 and 46 and 70 short
+       frames, then good frames. ``test=core_reset``: ``rst_n`` pulsed
+       mid-frame with stimulus running.
+   * - DR-6
+     - minor
+     - A missing ``hit_last`` at segment 47 made the next good frame count
+       as segments 48 to 95 and vanish with no loss counted.
+     - Count 47 always closes the frame, and a missing ``hit_last`` is a
+       framing error.
+     - ``test=framing``: one ``hit_last`` dropped, the next frame's tracks
+       match the model and FRAMING_ERRORS counts it.
+   * - DR-7
+     - serious
+     - ``rst_n`` fell just after an ``axi_aclk`` edge, and the engine
+       accepted a read into a register file in reset and never answered it.
+     - The engine sees the core reset through a synchronizer on
+       ``axi_aclk``, drops its ready outputs at an ``axi_aclk`` edge and
+       answers an open transaction with SLVERR. STATUS.CORE_RESET records the
+       reset (R2-1 changed how the ready outputs are dropped).
+     - ``test=core_reset``: ``rst_n`` at both ``clk`` phases, 0 to 3
+       ``axi_aclk`` cycles after AR and AW handshakes, with exactly one R or
+       B per accepted address.
+   * - DR-8
+     - serious
+     - After a core reset the engine could accept a mask write during the
+       sweep, answer OKAY, and the sweep then cleared the word.
+     - The core raises ``core_ready`` after the sweep has written word 63,
+       and the engine accepts nothing until it sees it.
+     - ``test=mask``: words 0, 40 and 63 written in the first cycle that the
+       engine allows, read back, and hits sent on the masked strips.
+   * - DR-9
+     - minor
+     - The sweep cleared the mask to zero while hits were ANDed with it, so
+       every hit vanished until software wrote all 96 words.
+     - A mask bit of 1 marks a dead strip, and a cleared mask passes every
+       strip.
+     - ``test=mask``: the first frame after reset gives four tracks, and one
+       masked strip removes its cluster.
+   * - DR-10
+     - serious
+     - Metal1 rails and Metal5 straps both ran horizontally and met only
+       where they overlapped, so nine rows in ten floated.
+     - Rails join vertical TopMetal1 straps by via stacks at every crossing.
+       Horizontal Metal5 straps mesh with TopMetal1 and cross the SRAMs'
+       Metal4 pins.
+     - ``check_power_grid`` on VDD and VSS at the floorplan stage in CI, and
+       sign-off's grid and ir checks on the routed database.
+   * - DR-11
+     - serious
+     - Station 2's only exit, the channel between stations 2 and 3, held
+       about 250 usable tracks at 100 µm against about 540 wires.
+     - The channel is at least 200 µm wide and the row-write bus is shared
+       by all banks. The floorplan script holds the width.
+     - Global route with zero overflow in the channel, and the CI floorplan
+       check of the channel width.
+   * - DR-12
+     - minor
+     - With the mask pair's halo on the notch's top edge, no cell row lay
+       near that edge, so hit inputs there could not be registered at the
+       edge.
+     - A band of cell rows at least 60 µm deep lies between the notch's top
+       edge and the mask pair.
+     - The CI floorplan check that a placeable row lies within 30 µm of
+       every hit pin, and zero global-route overflow along the notch.
+   * - DR-13
+     - serious (raised), no change
+     - The ``cells`` ceiling of 62,000 was read as the planned size.
+     - None. The planned size is 31,000; the ceiling is twice that because
+       synthesis settings alone move the count by half.
+     - The first synthesis's count by unit in ``runs/``, and the
+       utilization script on the placed design.
+   * - DR-14
+     - minor, no change to the limits
+     - The limits name neither the related clocks nor the reset crossings,
+       so every request bit between the engine and the register file would
+       count as unsynchronized.
+     - The project's sign-off configuration lists
+       ``related_clocks = [["clk", "axi_aclk"]]`` and an entry for each
+       reset synchronizer, with reasons.
+     - Sign-off's crossings check on the first final netlist.
+   * - R2-1
+     - serious
+     - ``rst_n`` falls alone 2 ns before an ``axi_aclk`` edge. Ready outputs
+       cleared asynchronously drop between edges, the master still samples
+       ready as 1 and counts a write that the engine never saw.
+     - Both resets reach the engine only through two-flop synchronizers on
+       ``axi_aclk``, so its ready outputs change only at ``axi_aclk`` edges.
+       An accepted transaction is answered with SLVERR.
+     - ``test=core_reset`` (as DR-7), with ``rst_n`` falling 2 ns before an
+       ``axi_aclk`` edge.
+   * - R2-2
+     - serious
+     - ``axi_aresetn`` falls alone just before the ``clk`` edge that
+       captures a register write. Request, address and data clear at
+       different times, so the core can capture a request with a wrong
+       address or data.
+     - The engine is reset synchronously from a synchronizer of
+       ``axi_aresetn``, so request, address and data change together at an
+       ``axi_aclk`` edge and the write happens whole or not at all.
+     - ``test=axi_reset``: ``axi_aresetn`` at each phase of a register and
+       a mask write, then every register and mask word read back.
+   * - R2-3
+     - serious
+     - 63 slots held, frame A takes the last and aborts at count 11, frame B
+       takes the slot at once, and A's rows still in the pipeline land in
+       B's slot.
+     - Slots are taken and freed at the store's write stage, in segment
+       order, with the abort carried on A's last segment, so A's rows are
+       written or dropped before B takes the slot.
+     - ``test=full``: the store filled to 63 slots, an abort at count 11
+       followed at once by a good frame whose tracks match the model.
+   * - R2-4
+     - serious
+     - The least-shared choice cannot discard any candidate before the
+       last pair, so up to 64 candidates had to be stored and ranked in two
+       cycles.
+     - Two passes over the pairs: the first counts use, the second keeps
+       one candidate a pair and a running best four. A station takes
+       2·P + 3 cycles: 44 a four-proton frame at width 4, latency 36.
+     - ``test=normal`` (ghost case), ``test=random`` against the model,
+       and ``test=workload`` for the cycle figures.
+
+Configuration writes in mid-frame and a counter clear in the same cycle as
+an increment were not worked through in the first reading. Their outcomes
+are stated in the interface (Requests that meet) and tested by
+``test=config`` and ``test=counters``.

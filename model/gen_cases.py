@@ -1,0 +1,678 @@
+#!/usr/bin/env python3
+
+import random
+import sys
+from collections import Counter
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import tfp_model as tfp
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+FIGURE_PAIR_WIDTH = 4
+PAIR_WIDTHS = range(2, 9)
+SEPARATION = 40
+
+
+# protons
+
+@dataclass
+class Proton:
+    clusters: list
+    label: str = ""
+
+    def runs(self):
+        for station in range(4):
+            for layer in range(3):
+                yield 3 * station + layer, self.clusters[station][layer]
+
+
+def centroid_run(value, wide=False):
+    """A cluster of width 1 or 3 for an even centroid, width 2 for an odd one."""
+    half = value // 2
+    if value % 2:
+        return (half, half + 1)
+    if wide and 0 < half < tfp.STRIPS - 1:
+        return (half - 1, half + 1)
+    return (half, half)
+
+
+def realize(x, d, config, rng=None, residuals=None):
+    """x, u and v clusters of a point (x, d) that pass the stereo test of config."""
+    window = config.stereo_window
+    allowed = residuals if residuals is not None else range(-window, window + 1)
+    options = [r for r in allowed if (x + config.stereo_offset + r + d) % 2 == 0]
+    if rng:
+        rng.shuffle(options)
+    else:
+        options.sort(key=abs)
+    for r in options:
+        total = x + config.stereo_offset + r
+        u = (total + d) // 2
+        v = (total - d) // 2
+        if 0 <= x <= 1022 and 0 <= u <= 1022 and 0 <= v <= 1022:
+            flags = [rng.random() < 0.4 if rng else False for _ in range(3)]
+            return [centroid_run(value, flag) for value, flag in zip((x, u, v), flags)]
+    raise ValueError(f"point ({x}, {d}) cannot be realized")
+
+
+def strip_proton(a, b, e, label=""):
+    """Straight proton at x strip a and u strip b in every station, v strip 255 + a - b + e."""
+    c = 255 + a - b + e
+    assert 0 <= a < 512 and 0 <= b < 512 and 0 <= c < 512
+    station = [(a, a), (b, b), (c, c)]
+    return Proton([list(station) for _ in range(4)], label)
+
+
+def trajectory(x1, d1, entry_tx, entry_ty, exit_tx, exit_ty, rx, rd, gain):
+    x0 = x1 - entry_tx
+    d0 = d1 - entry_ty
+    x2 = x1 + gain * entry_tx + rx
+    d2 = d1 + gain * entry_ty + rd
+    return [(x0, d0), (x1, d1), (x2, d2), (x2 + exit_tx, d2 + exit_ty)]
+
+
+def points_proton(points, config, rng=None, residuals=None, label=""):
+    return Proton([realize(x, d, config, rng, residuals) for x, d in points], label)
+
+
+def in_range(points):
+    for x, d in points:
+        if not 0 <= x <= 1022:
+            return False
+        if not max(-x - 500, x - 1520) <= d <= min(1520 - x, x + 500):
+            return False
+    return True
+
+
+def random_points(rng, config, angle=6, kink=3):
+    while True:
+        entry_tx = rng.randint(-angle, angle)
+        entry_ty = rng.randint(-angle, angle)
+        scatter_x = rng.randint(-kink, kink)
+        scatter_y = rng.randint(-kink, kink)
+        exit_tx = max(-config.gate_tx, min(config.gate_tx, entry_tx + scatter_x))
+        exit_ty = max(-config.gate_ty, min(config.gate_ty, entry_ty + scatter_y))
+        rx = config.proj_gain * (exit_tx - entry_tx) // 2
+        rd = config.proj_gain * (exit_ty - entry_ty) // 2
+        x1 = rng.randint(20, 1000)
+        d1 = rng.randint(-900, 900)
+        points = trajectory(x1, d1, entry_tx, entry_ty, exit_tx, exit_ty, rx, rd,
+                            config.proj_gain)
+        if in_range(points):
+            return points
+
+
+def separated(points, others):
+    for other in others:
+        for (x, d), (ox, od) in zip(points, other):
+            if abs(x - ox) <= SEPARATION and abs(d - od) <= SEPARATION:
+                return False
+    return True
+
+
+def proton_points(proton):
+    return [(x[0] + x[1], (u[0] + u[1]) - (v[0] + v[1])) for x, u, v in proton.clusters]
+
+
+def random_protons(rng, config, count, residuals=None, angle=6, kink=3, existing=()):
+    protons = list(existing)
+    while len(protons) < len(existing) + count:
+        points = random_points(rng, config, angle, kink)
+        if not separated(points, [proton_points(p) for p in protons]):
+            continue
+        try:
+            proton = points_proton(points, config, rng, residuals, "random")
+        except ValueError:
+            continue
+        if not fits(proton.runs(), [run for p in protons for run in p.runs()]):
+            continue
+        protons.append(proton)
+    return protons[len(existing):]
+
+
+def touches(run, other):
+    return run[0] <= other[1] + 1 and other[0] <= run[1] + 1
+
+
+def fits(new_runs, old_runs):
+    old = list(old_runs)
+    for layer, run in new_runs:
+        for other_layer, other in old:
+            if layer == other_layer and touches(run, other):
+                return False
+    return True
+
+
+# truth
+
+def surviving_run(layer, run, config):
+    station, kind = divmod(layer, 3)
+    alive = []
+    for strip in range(run[0], run[1] + 1):
+        count = 12 * station + 4 * kind + strip // tfp.QUARTER
+        if not config.mask_bits(count) >> (strip % tfp.QUARTER) & 1:
+            alive.append(strip)
+    if not alive or alive[-1] - alive[0] + 1 != len(alive):
+        return None
+    if len(alive) > config.width_max:
+        return None
+    return (alive[0], alive[-1])
+
+
+def proton_truth(proton, config):
+    """Track fields that the proton alone would give, or None."""
+    points = []
+    for station in range(4):
+        values = []
+        for kind in range(3):
+            run = surviving_run(3 * station + kind, proton.clusters[station][kind], config)
+            if run is None:
+                return None
+            values.append(run[0] + run[1])
+        x, u, v = values
+        if abs(u + v - x - config.stereo_offset) > config.stereo_window:
+            return None
+        points.append((x, u - v))
+
+    (x0, d0), (x1, d1), (x2, d2), (x3, d3) = points
+    entry_tx, entry_ty = x1 - x0, d1 - d0
+    exit_tx, exit_ty = x3 - x2, d3 - d2
+    if abs(entry_tx) > config.gate_tx or abs(entry_ty) > config.gate_ty:
+        return None
+    if abs(exit_tx) > config.gate_tx or abs(exit_ty) > config.gate_ty:
+        return None
+    rx = x2 - (x1 + config.proj_gain * entry_tx)
+    rd = d2 - (d1 + config.proj_gain * entry_ty)
+    if abs(rx) > config.gate_pos or abs(rd) > config.gate_pos:
+        return None
+    if abs(exit_tx - entry_tx) > config.gate_scat or abs(exit_ty - entry_ty) > config.gate_scat:
+        return None
+    return tfp.TrackFields(x1, d1, entry_tx, entry_ty, exit_tx, exit_ty, rx, rd)
+
+
+# frames and cases
+
+@dataclass
+class FrameSpec:
+    protons: list
+    noise: list = field(default_factory=list)
+    expect: object = "all"
+    send: tuple = ("good",)
+
+    def bits(self):
+        layers = [0] * tfp.LAYERS
+        runs = [run for p in self.protons for run in p.runs()] + list(self.noise)
+        for index, (layer, run) in enumerate(runs):
+            assert fits([(layer, run)], runs[index + 1:]), f"clusters touch in layer {layer}: {run}"
+            for strip in range(run[0], run[1] + 1):
+                layers[layer] |= 1 << strip
+        return layers
+
+    def segments(self):
+        data = tfp.frame_segments(self.bits())
+        kind = self.send[0]
+        if kind == "good":
+            return [(word, n == 47) for n, word in enumerate(data)]
+        if kind == "early":
+            end = self.send[1]
+            return [(word, n == end) for n, word in enumerate(data[:end + 1])]
+        if kind == "drop":
+            return [(word, False) for word in data]
+        raise ValueError(kind)
+
+
+@dataclass
+class Case:
+    name: str
+    writes: list
+    frames: list
+
+    def config(self):
+        config = tfp.Config()
+        for address, data in self.writes:
+            assert config.write(address, data), hex(address)
+        return config
+
+
+def config_writes(**values):
+    return [(tfp.ADDRESS[name], value) for name, value in values.items()]
+
+
+def reset_writes():
+    return [(address, reset) for address, (_, _, reset) in tfp.REGISTERS.items()]
+
+
+def keys(tracks):
+    return Counter(t.key() for t in tracks)
+
+
+def check_frame(spec, frame, config):
+    """Compare the model's tracks for one frame with the protons' own tracks."""
+    truth = [proton_truth(p, config) for p in spec.protons]
+    if spec.send[0] != "good":
+        assert frame.status == "aborted" and not frame.records
+        assert frame.cluster_overflows == 0 and frame.point_overflows == 0
+        return True
+    got = keys(frame.tracks)
+    if spec.expect == "all":
+        return got == keys([t for t in truth if t is not None])
+    if spec.expect == "subset":
+        return not (got - keys([t for t in truth if t is not None]))
+    wanted = [truth[n] for n in spec.expect]
+    assert all(t is not None for t in wanted)
+    return got == keys(wanted)
+
+
+def run_case(case):
+    config = case.config()
+    segments = [s for spec in case.frames for s in spec.segments()]
+    model = tfp.Model(config).run(segments)
+    assert len(model.frames) == len(case.frames)
+    return config, segments, model
+
+
+def verify(case):
+    config, segments, model = run_case(case)
+    failed = [n for n, (spec, frame) in enumerate(zip(case.frames, model.frames))
+              if not check_frame(spec, frame, config)]
+    return config, segments, model, failed
+
+
+# case builders
+
+def settle(config, build, tries=200, clean=False):
+    """Draw a frame until the model returns exactly the protons' tracks."""
+    for _ in range(tries):
+        spec = build()
+        frame = tfp.Model(config).run(spec.segments()).frames[0]
+        if clean and (frame.cluster_overflows or frame.point_overflows):
+            continue
+        if check_frame(spec, frame, config):
+            return spec
+    raise RuntimeError("no clean frame found")
+
+
+def four_protons(rng, config, count=4, clean=False, **options):
+    build = lambda: FrameSpec(random_protons(rng, config, count, **options))
+    return settle(config, build, clean=clean)
+
+
+def corner_frames():
+    """The centre and the six corners of the strip area, in every station."""
+    centre = lambda e: strip_proton(256, 256, e, "centre")
+    corners = [(0, 0), (0, 255), (256, 511), (511, 511), (511, 256), (255, 0)]
+    corner = [lambda e, a=a, b=b: strip_proton(a, b, e, f"corner ({a}, {b})") for a, b in corners]
+    return [
+        FrameSpec([centre(1), strip_proton(100, 350, 0), strip_proton(400, 150, 1),
+                   strip_proton(150, 80, 0)]),
+        FrameSpec([corner[0](0), corner[2](0), corner[4](0), strip_proton(128, 300, 1)]),
+        FrameSpec([corner[1](0), corner[3](0), corner[5](0), strip_proton(300, 150, 0)]),
+        FrameSpec([centre(0), strip_proton(60, 300, 1), strip_proton(450, 200, 0),
+                   strip_proton(380, 420, 1)]),
+        FrameSpec([corner[0](1), corner[2](1), corner[4](1), strip_proton(140, 320, 0)]),
+        FrameSpec([corner[1](1), corner[3](1), corner[5](1), strip_proton(330, 140, 1)]),
+    ]
+
+
+def normal_case():
+    rng = random.Random(101)
+    config = tfp.Config()
+    frames = corner_frames()
+    while len(frames) < 40:
+        frames.append(four_protons(rng, config))
+    return Case("normal", [], frames)
+
+
+def ghost_frame(rng, config):
+    """Protons A to D where (x_A, u_B, v_C) and (x_A, u_C, v_B) also pass."""
+    while True:
+        a_b = rng.randint(20, 240)
+        a_c = a_b + 2 * rng.randint(40, 120)
+        a_a = (a_b + a_c) // 2
+        b_c = rng.randint(40, 470)
+        b_b = b_c + (a_b - a_c) // 2
+        b_a = rng.randint(0, 511)
+        a_d, b_d = rng.randint(0, 511), rng.randint(0, 511)
+        strips = [(a_a, b_a), (a_b, b_b), (a_c, b_c), (a_d, b_d)]
+        e = [rng.randint(0, 1) for _ in range(4)]
+        if not all(0 <= a < 512 and 0 <= b < 512 and 0 <= 255 + a - b + f < 512
+                   for (a, b), f in zip(strips, e)):
+            continue
+        protons = []
+        try:
+            for label, (a, b), f in zip("ABCD", strips, e):
+                proton = strip_proton(a, b, f, label)
+                if not fits(proton.runs(), [r for p in protons for r in p.runs()]):
+                    raise ValueError
+                protons.append(proton)
+        except ValueError:
+            continue
+        spec = FrameSpec(protons)
+        model = tfp.Model(config).run(spec.segments())
+        frame = model.frames[0]
+        if all(len(s.candidates) == 6 for s in frame.stations) and check_frame(spec, frame, config):
+            return spec
+
+
+def ghost_case():
+    rng = random.Random(202)
+    config = tfp.Config()
+    frames = [FrameSpec([strip_proton(200, 400, 0, "A"), strip_proton(100, 150, 0, "B"),
+                         strip_proton(300, 250, 0, "C"), strip_proton(450, 480, 0, "D")])]
+    while len(frames) < 12:
+        frames.append(ghost_frame(rng, config))
+    return Case("ghost", [], frames)
+
+
+LIMIT_QUANTITIES = ("entry_tx", "entry_ty", "exit_tx", "exit_ty", "rx", "rd", "sx", "sy")
+
+
+def limit_points(config, quantity, value, x1, d1):
+    """Points of a proton whose named quantity equals value and the rest stay near zero."""
+    q = dict.fromkeys(("entry_tx", "entry_ty", "exit_tx", "exit_ty", "rx", "rd"), 0)
+    sign = 1 if value > 0 else -1
+    if quantity in ("entry_tx", "entry_ty", "exit_tx", "exit_ty"):
+        q[quantity] = value
+        partner = {"entry_tx": "exit_tx", "exit_tx": "entry_tx",
+                   "entry_ty": "exit_ty", "exit_ty": "entry_ty"}[quantity]
+        gate = config.gate_tx if quantity.endswith("tx") else config.gate_ty
+        q[partner] = sign * min(gate, abs(value))
+    elif quantity in ("rx", "rd"):
+        q[quantity] = value
+    else:
+        axis = "tx" if quantity == "sx" else "ty"
+        gate = config.gate_tx if axis == "tx" else config.gate_ty
+        q["exit_" + axis] = sign * min(gate, abs(value))
+        q["entry_" + axis] = q["exit_" + axis] - value
+    return trajectory(x1, d1, q["entry_tx"], q["entry_ty"], q["exit_tx"], q["exit_ty"],
+                      q["rx"], q["rd"], config.proj_gain)
+
+
+def gate_of(config, quantity):
+    return {"entry_tx": config.gate_tx, "exit_tx": config.gate_tx,
+            "entry_ty": config.gate_ty, "exit_ty": config.gate_ty,
+            "rx": config.gate_pos, "rd": config.gate_pos,
+            "sx": config.gate_scat, "sy": config.gate_scat}[quantity]
+
+
+def limit_frames(config, residuals=None):
+    """For every gate and sign, one proton at the gate (kept) and one just beyond (rejected)."""
+    frames = []
+    for quantity in LIMIT_QUANTITIES:
+        gate = gate_of(config, quantity)
+        for sign in (1, -1):
+            inside = limit_points(config, quantity, sign * gate, 250, 40)
+            outside = limit_points(config, quantity, sign * (gate + 1), 760, -40)
+            assert in_range(inside) and in_range(outside)
+            protons = [points_proton(inside, config, None, residuals, f"{quantity} {sign * gate}"),
+                       points_proton(outside, config, None, residuals,
+                                     f"{quantity} {sign * (gate + 1)}")]
+            frames.append(FrameSpec(protons, expect=[0]))
+    return frames
+
+
+def field_frames(config, residuals=None):
+    """Record fields at their ends: x1 at 0 and 1022, d1 at +1022 and -1022."""
+    frames = []
+    x_end = [points_proton([(0, 0)] * 4, config, None, residuals, "x1 0"),
+             points_proton([(1022, 0)] * 4, config, None, residuals, "x1 1022")]
+    frames.append(FrameSpec(x_end))
+    offset = config.stereo_offset
+    for d in (1022, -1022):
+        x = 1022 - offset
+        for r in range(-config.stereo_window, config.stereo_window + 1):
+            if (residuals is None or r in residuals) and 0 <= 1022 - offset - r <= 1022:
+                x = 1022 - offset - r
+                break
+        frames.append(FrameSpec([points_proton([(x, d)] * 4, config, None, [r], f"d1 {d}")]))
+    return frames
+
+
+def corner_limit_frame(config):
+    """Every quantity at a gate at once."""
+    gtx, gty = config.gate_tx, config.gate_ty
+    sx = min(config.gate_scat, 2 * gtx)
+    sy = min(config.gate_scat, 2 * gty)
+    points = trajectory(400, 100, gtx - sx, -(gty - sy), gtx, -gty,
+                        config.gate_pos, -config.gate_pos, config.proj_gain)
+    return FrameSpec([points_proton(points, config, None, None, "all limits")])
+
+
+def gates_case():
+    writes = config_writes(gate_tx=15, gate_ty=15, gate_scat=29, gate_pos=63)
+    case = Case("gates", writes, [])
+    config = case.config()
+    case.frames = limit_frames(config) + field_frames(config) + [corner_limit_frame(config)]
+    return case
+
+
+def noise_runs(rng, protons, count):
+    taken = [run for p in protons for run in p.runs()]
+    noise = []
+    while len(noise) < count:
+        layer = rng.randrange(tfp.LAYERS)
+        first = rng.randrange(tfp.STRIPS)
+        run = (first, min(tfp.STRIPS - 1, first + rng.choice((0, 0, 0, 1, 2))))
+        if fits([(layer, run)], taken + noise):
+            noise.append((layer, run))
+    return noise
+
+
+def random_case():
+    config = tfp.Config()
+    frames = []
+    for seed in (11, 12, 13, 14):
+        rng = random.Random(seed)
+        for _ in range(40):
+            protons = random_protons(rng, config, rng.randint(0, 6), angle=9, kink=4)
+            noise = noise_runs(rng, protons, rng.randint(0, 10))
+            frames.append(FrameSpec(protons, noise, "subset"))
+    return Case("random", [], frames)
+
+
+def framing_case():
+    rng = random.Random(303)
+    config = tfp.Config()
+    good = lambda: four_protons(rng, config)
+
+    def bad(send, count=4):
+        spec = four_protons(rng, config, count, clean=True)
+        spec.send = send
+        spec.expect = []
+        return spec
+
+    frames = [good(), bad(("early", 5)), good(), bad(("early", 30)), good(),
+              bad(("early", 46)), good()]
+    for _ in range(70):
+        frames.append(bad(("early", rng.randint(0, 46)), rng.randint(0, 4)))
+    frames += [good(), good(), bad(("drop",)), good(), good()]
+    return Case("framing", [], frames)
+
+
+def overflow_case():
+    rng = random.Random(404)
+    config = tfp.Config()
+    frames = []
+
+    # seven clusters reported with one segment: the proton's cluster has the highest last strip
+    noise = [(0, (130 + 10 * n, 130 + 10 * n)) for n in range(5)]
+    frames.append(FrameSpec([strip_proton(200, 150, 1, "dropped"), strip_proton(185, 420, 0),
+                             strip_proton(40, 100, 0), strip_proton(450, 300, 1)],
+                            noise, expect=[1, 2, 3]))
+
+    # twelve clusters in one layer, at most six in a segment: the last four are dropped
+    noise = [(4, (20 + 10 * n, 20 + 10 * n)) for n in range(3)]
+    noise += [(4, (140 + 10 * n, 140 + 10 * n)) for n in range(3)]
+    noise += [(4, (260 + 10 * n, 260 + 10 * n)) for n in range(2)]
+    frames.append(FrameSpec([strip_proton(100, 300, 0, "dropped"),
+                             strip_proton(420, 400, 1, "dropped"),
+                             strip_proton(50, 10, 0), strip_proton(300, 100, 1)],
+                            noise, expect=[2, 3]))
+
+    # clusters wider than WIDTH_MAX are cut before the limits, one of WIDTH_MAX is kept
+    noise = [(6, (170 + 10 * n, 170 + 10 * n)) for n in range(4)]
+    noise += [(6, (205 + 10 * n, 213 + 10 * n)) for n in range(3)]
+    noise += [(7, (450, 457))]
+    frames.append(FrameSpec([strip_proton(150, 100, 0), strip_proton(240, 400, 1),
+                             strip_proton(60, 20, 0), strip_proton(420, 300, 1)], noise))
+
+    # seven in one segment and ten in the layer: one count for the layer
+    noise = [(8, (400 + 10 * n, 400 + 10 * n)) for n in range(7)]
+    noise += [(8, (20 + 10 * n, 20 + 10 * n)) for n in range(3)]
+    frames.append(FrameSpec([strip_proton(100, 200, 0), strip_proton(180, 300, 1),
+                             strip_proton(250, 240, 0), strip_proton(350, 320, 1)], noise))
+
+    # six protons: the four with zero residual are kept in every station
+    def six():
+        kept = random_protons(rng, config, 4, residuals=[0], angle=4, kink=2)
+        extra = random_protons(rng, config, 2, residuals=[-1, 1], angle=4, kink=2,
+                               existing=kept)
+        return FrameSpec(kept + extra, expect=[0, 1, 2, 3])
+    frames.append(settle(config, six))
+
+    # a fifth point in station 2 only, with the largest residual
+    def fifth():
+        extra = realize(512, 101, config, None, [2])
+        noise = [(6 + kind, run) for kind, run in enumerate(extra)]
+        while True:
+            protons = random_protons(rng, config, 4, residuals=[-1, 0, 1])
+            if fits(noise, [run for p in protons for run in p.runs()]):
+                return FrameSpec(protons, noise)
+    frames.append(settle(config, fifth))
+
+    while len(frames) < 16:
+        frames.append(four_protons(rng, config))
+    return Case("overflow", [], frames)
+
+
+def mask_case():
+    rng = random.Random(505)
+    dead = [(0, 40), (40, 100), (47, 127), (20, 5), (13, 64)]
+    writes = []
+    for count, strip in dead:
+        writes.append((tfp.mask_address(count, strip // 32), 1 << (strip % 32)))
+    writes.append((tfp.mask_address(63, 0), 0xFFFFFFFF))
+    writes.append((tfp.mask_address(33, 3), 0x80000001))
+    case = Case("mask", writes, [])
+    config = case.config()
+
+    # x strip 40 of station 0 is dead: no point there, no track
+    first = FrameSpec([strip_proton(40, 100, 0, "dead x"), strip_proton(300, 260, 1),
+                       strip_proton(450, 480, 0), strip_proton(150, 400, 1)])
+    # u strips 100 and 101 in station 3: the dead strip shortens a two-strip cluster
+    shortened = Proton([[(350, 350), (100, 101), (505, 505)] for _ in range(4)], "short u")
+    second = FrameSpec([shortened, strip_proton(100, 300, 0), strip_proton(480, 450, 1),
+                        strip_proton(220, 250, 0)])
+    # v strip 511 of station 3 is dead
+    third = FrameSpec([strip_proton(400, 144, 0, "dead v"), strip_proton(100, 300, 0),
+                       strip_proton(220, 200, 1), strip_proton(30, 20, 1)])
+    # a dead strip beside a cluster changes nothing
+    fourth = FrameSpec([strip_proton(193, 180, 0, "beside"), strip_proton(300, 400, 0),
+                        strip_proton(440, 300, 1), strip_proton(200, 210, 1)])
+    case.frames = [first, second, third, fourth]
+    while len(case.frames) < 16:
+        case.frames.append(four_protons(rng, config))
+    return case
+
+
+def workload_case():
+    rng = random.Random(606)
+    config = tfp.Config()
+    return Case("workload", [], [four_protons(rng, config) for _ in range(80)])
+
+
+def config_cases():
+    rng = random.Random(707)
+    case_a = Case("config_a", reset_writes(), [])
+    config_a = case_a.config()
+    residuals_a = [-2, -1, 0, 1]
+    case_a.frames = limit_frames(config_a, residuals_a) + field_frames(config_a, residuals_a)
+    case_a.frames.append(corner_limit_frame(config_a))
+    while len(case_a.frames) < 24:
+        case_a.frames.append(four_protons(rng, config_a, residuals=residuals_a))
+
+    writes_b = config_writes(stereo_offset=516, stereo_window=3, gate_tx=12, gate_ty=11,
+                             gate_scat=14, gate_pos=40, proj_gain=3)
+    case_b = Case("config_b", writes_b, [])
+    config_b = case_b.config()
+    residuals_b = [-2, -1, 0, 1, 2, 3]
+    case_b.frames = limit_frames(config_b, residuals_b) + field_frames(config_b, residuals_b)
+    case_b.frames.append(corner_limit_frame(config_b))
+    while len(case_b.frames) < 24:
+        case_b.frames.append(four_protons(rng, config_b, residuals=residuals_b))
+    return [case_a, case_b]
+
+
+# files
+
+def write_lines(path, count_digits, lines):
+    with open(path, "w") as out:
+        out.write(f"{len(lines):0{count_digits}x}\n")
+        for line in lines:
+            out.write(line + "\n")
+
+
+def write_case(case, config, segments, model):
+    base = CASES / case.name
+    write_lines(f"{base}.cfg.hex", 8, [f"{a:04x}{d:08x}" for a, d in case.writes])
+    write_lines(f"{base}.seg.hex", 33, [f"{int(last) << 128 | data:033x}" for data, last in segments])
+    write_lines(f"{base}.trk.hex", 16, [f"{r:016x}" for r in model.records])
+    write_lines(f"{base}.cnt.hex", 8, [f"{v:08x}" for v in model.counter_values()])
+    latency, cycles = tfp.frame_figures(model.frames[0], FIGURE_PAIR_WIDTH)
+    write_lines(f"{base}.fig.hex", 8, [f"{latency:08x}", f"{cycles:08x}"])
+
+
+def write_figures():
+    lines = []
+    for width in PAIR_WIDTHS:
+        lines.append(f"{tfp.frame_latency(4, 4, width):08x}")
+        lines.append(f"{tfp.frame_cycles([(4, 4)] * 4, width):08x}")
+    write_lines(CASES / "figures.hex", 8, lines)
+
+
+def build_cases():
+    return [normal_case(), ghost_case(), gates_case(), random_case(), framing_case(),
+            overflow_case(), mask_case(), workload_case(), *config_cases()]
+
+
+def swapped_records(first, second):
+    """Records that the frames of one case give under the other case's configuration."""
+    segments = [s for spec in first.frames for s in spec.segments()]
+    return tfp.Model(second.config()).run(segments).records
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    status = 0
+    cases = build_cases()
+    for case in cases:
+        config, segments, model, failed = verify(case)
+        kept = sum(1 for f in model.frames if f.status == "good")
+        print(f"{case.name:10s} frames {len(model.frames):4d} good {kept:4d} "
+              f"segments {len(segments):5d} records {len(model.records):4d} "
+              f"counters {model.counter_values()}")
+        if failed:
+            print(f"{case.name}: model differs from the protons in frames {failed}")
+            status = 1
+        write_case(case, config, segments, model)
+    write_figures()
+
+    # frames of one configuration must give nothing under the other
+    named = {case.name: case for case in cases}
+    for first, second in (("config_a", "config_b"), ("config_b", "config_a")):
+        records = swapped_records(named[first], named[second])
+        if records:
+            print(f"{first} frames give {len(records)} records under {second}")
+            status = 1
+
+    files = sorted(CASES.glob("*.hex"))
+    size = sum(path.stat().st_size for path in files)
+    print(f"{len(files)} files, {size} bytes in {CASES}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
