@@ -99,7 +99,7 @@ alike, and every minimum delay is 0.
      - 1.702
    * - Resets
      - ``rst_n``, ``axi_aresetn``
-     - none
+     - ``clk``, ``axi_aclk``
      - bound of 8.51
 
 .. list-table:: shift
@@ -154,10 +154,18 @@ Exceptions
        ``axi_aresetn``
      - func
      - the resets are asserted asynchronously and reach only reset
-       synchronizers, so they carry no clock and are bounded instead
+       synchronizers, so they are bounded instead of timed against a clock
    * - ``set_false_path -hold -from`` ``rst_n``, ``axi_aresetn``
      - func
-     - a hold check has no meaning without a launching clock
+     - a hold check has no meaning for an asynchronous input
+
+In ``func`` the resets reach the clear pins of ``u_core_reset`` and the first
+stages of ``u_core_reset_axi`` and ``u_axi_reset``. Each reset also carries an
+input delay of 0 against the clock of its synchronizers. The bound replaces
+every setup check from it, so the delay has no effect on timing. Without it the
+timer would list the first stages of the two synchronously asserted
+synchronizers as unconstrained endpoints, since a maximum delay alone does not
+count as a constraint there.
 
 There is no multicycle path, no false path inside one clock and no clock
 group. In ``shift`` the resets reach every register through the bypass that

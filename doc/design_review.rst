@@ -183,7 +183,7 @@ sign-off runs are named by their make target and record in ``runs/``.
        cycles.
      - Two passes over the pairs: the first counts use, the second keeps
        one candidate a pair and a running best four. A station takes
-       2·P + 3 cycles: 44 a four-proton frame at width 4, latency 36.
+       2·P + 3 cycles: 44 a four-proton frame at width 4, latency 37.
      - ``test=normal`` (ghost case), ``test=random`` against the model,
        and ``test=workload`` for the cycle figures.
 

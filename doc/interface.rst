@@ -246,8 +246,8 @@ Store and frame loss
 --------------------
 
 The store holds 64 frame slots. A slot is taken when segment 0 of a frame
-passes the store's write stage, and freed when station 3 of the frame has
-been matched or when the frame is aborted. When segment 0 finds no free
+passes the store's write stage, and freed when the matcher has read station
+3 of the frame or when the frame is aborted. When segment 0 finds no free
 slot, the whole frame is dropped: ``frame_lost`` is 1 for one cycle and
 LOST_FRAMES counts one. ``busy`` is 1 while all 64 slots are held.
 
@@ -567,17 +567,19 @@ cycles.
    * - Reset
      - Effect
    * - ``rst_n``
-     - Clears the core pipeline, empties the store, clears the counters, the
-       frame number and the layer and cluster state, returns every
-       configuration register to its reset value and sets
+     - The core enters reset at the second ``axi_aclk`` edge after
+       ``rst_n`` falls, the edge at which the AXI engine drops its ready
+       outputs, so no transfer is accepted into a core that is in reset.
+       The reset clears the core pipeline, empties the store, clears the
+       counters, the frame number and the layer and cluster state, returns
+       every configuration register to its reset value and sets
        STATUS.CORE_RESET. ``hit_ready``, ``trk_valid``, ``busy`` and
-       ``frame_lost`` are 0 from the assertion. After the release the mask
-       SRAMs are cleared by a sweep of 64 cycles, then ``hit_ready`` rises.
-       The AXI engine sees the reset within two ``axi_aclk`` edges and drops
-       its ready outputs at an ``axi_aclk`` edge. A transaction that it had
-       accepted and not answered is answered with SLVERR: a write is not
-       performed, a read returns 0. It accepts new transactions once the
-       sweep is done.
+       ``frame_lost`` are 0 from that edge. A transaction that the engine
+       had accepted and not answered is answered with SLVERR: a write is not
+       performed, a read returns 0. The core leaves reset two ``axi_aclk``
+       edges and two ``clk`` edges after ``rst_n`` rises, the mask SRAMs are
+       then cleared by a sweep of 64 cycles, and ``hit_ready`` rises. The
+       engine accepts new transactions once the sweep is done.
    * - ``axi_aresetn``
      - Returns the AXI engine to idle, with every ready and valid output 0,
        two ``axi_aclk`` edges after the assertion. Its outputs change only
@@ -606,8 +608,8 @@ Count edges from the edge that accepts segment 47 (edge 0). For a frame with
 *nx* x clusters and *nu* u clusters in station 3, and an empty store, the
 matcher's pass length is *P* = *nx* · ⌈*nu* / ``PAIR_WIDTH``⌉ and the first
 record of the frame is on ``trk_data`` with ``trk_valid`` = 1 after edge
-28 + 2·*P*, provided the track builder is idle and ``trk_ready`` is 1. For
-four protons (*nx* = *nu* = 4) at ``PAIR_WIDTH`` = 4 this is 36 cycles,
+29 + 2·*P*, provided the track builder is idle and ``trk_ready`` is 1. For
+four protons (*nx* = *nu* = 4) at ``PAIR_WIDTH`` = 4 this is 37 cycles,
 against the frozen bound of 48.
 
 Back-end rate

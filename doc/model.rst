@@ -68,8 +68,8 @@ functions of ``PAIR_WIDTH``:
      - *nx* · ⌈\ *nu* / ``PAIR_WIDTH``\ ⌉
      - 8, 8, 4
    * - ``frame_latency``
-     - 28 + 2·*P*, station 3
-     - 44, 44, 36
+     - 29 + 2·*P*, station 3
+     - 45, 45, 37
    * - ``frame_cycles``
      - sum over stations of 2·*P* + 3
      - 76, 76, 44

@@ -80,8 +80,9 @@ schedule fixes both frozen latencies, so every unit keeps exactly its share.
    * - A+7
      - at the layer's last segment: row write registers loaded (address,
        128 bits of data, enables of one station's two SRAMs), and the
-       station's written status updated; the SRAMs write at A+8. The header
-       row follows one cycle later.
+       station's written status updated; the SRAMs write at A+8. At the
+       station's v layer the header row goes one cycle ahead (registers at
+       A+6), so that it never takes the SRAMs from the matcher's first read.
    * - W+1 … W+3
      - with W the edge of the status update: the matcher's read address
        registers for the station's x, u and v rows (station 0 also reads its
@@ -94,14 +95,16 @@ schedule fixes both frozen latencies, so every unit keeps exactly its share.
    * - W+7+P … W+6+2P
      - pass two: pair candidates, running best four
    * - W+8+2P
-     - the station's points to the builder
+     - the station's points in the matcher's output register
+   * - W+9+2P
+     - the builder takes the points (edge B)
    * - B+1 … B+13
-     - with B the edge that delivers station 3's points: exit tracks (pair
-       scores, four resolve steps), matches (quantities, scores, four
-       resolve steps), first record in the output register at B+13
+     - exit tracks (pair scores, four resolve steps), matches (quantities,
+       scores, four resolve steps), first record in the output register at
+       B+13
 
-For segment 47 of a frame the sum is 1 + 4 + 2 + 8 + 2·P + 13 = 28 + 2·P
-edges, 36 for four protons at ``PAIR_WIDTH`` = 4.
+For segment 47 of a frame the sum is 1 + 4 + 2 + 9 + 2·P + 13 = 29 + 2·P
+edges, 37 for four protons at ``PAIR_WIDTH`` = 4.
 
 The matcher holds two sets of row registers, so the next station's reads
 overlap the current station's passes. A station then takes 2·P pass cycles,
@@ -138,7 +141,8 @@ Every signal below is driven from a register, except the read grant.
    * - matcher, store
      - ``rd_request``, ``rd_station[1:0]``, ``rd_slot[5:0]``,
        ``rd_row[1:0]``, ``head_done``
-     - read request, and the end of station 3 of the oldest frame
+     - read request, and the grant of the last row read of station 3 of
+       the oldest frame, which frees its slot
    * - store, matcher
      - ``rd_grant`` (combinational), ``rd_data[127:0]``
      - the request loads the address register at this edge;
@@ -212,7 +216,7 @@ a time. Store writes win over reads on the same station's macros.
 
 Slots are taken and freed in order, so they form a circular queue: segment 0
 passing the write stage takes the slot after the newest, the matcher frees
-the oldest when it finishes station 3, and an abort frees the newest, which
+the oldest when the last read of its station 3 is granted, and an abort frees the newest, which
 is always the aborted frame. The abort is carried with the aborted frame's
 last segment through the finder, so the store acts on it after the frame's
 last row and before the next frame's segment 0.
@@ -230,8 +234,13 @@ file, counters and datapath run on ``clk``, and only the AXI4-Lite engine on
 ``axi_aclk``. Requests and responses between the two are timed synchronous
 paths held in registers that change only on their own clock's edges.
 
-The ``clk`` domain is reset by ``rst_n`` through ``tfp_reset_sync``
-(asserted at once, released after two ``clk`` edges). The AXI engine is
+``rst_n`` is first synchronized to ``axi_aclk`` by a two-flop synchronizer
+that asserts and releases at ``axi_aclk`` edges. Its output resets the AXI
+engine's view of the core and, through ``tfp_reset_sync`` on ``clk``
+(asserted at once, released after two ``clk`` edges), the whole ``clk``
+domain. The core therefore enters reset at the edge at which the engine
+drops its ready outputs, and no transfer is accepted into a core in reset.
+The AXI engine is
 reset synchronously from two-flop synchronizers of ``axi_aresetn`` and of
 ``rst_n`` on ``axi_aclk``, so its ready and valid outputs and its request
 registers change only at ``axi_aclk`` edges. A core reset alone makes the

@@ -308,7 +308,7 @@ def test_counters_saturate():
 # cycle figures
 
 @pytest.mark.parametrize("width, latency, cycles", [
-    (2, 44, 76), (3, 44, 76), (4, 36, 44), (5, 36, 44), (8, 36, 44)])
+    (2, 45, 76), (3, 45, 76), (4, 37, 44), (5, 37, 44), (8, 37, 44)])
 def test_four_proton_figures(width, latency, cycles):
     assert tfp.frame_latency(4, 4, width) == latency
     assert tfp.frame_cycles([(4, 4)] * 4, width) == cycles
@@ -317,16 +317,16 @@ def test_four_proton_figures(width, latency, cycles):
 def test_pass_length():
     assert tfp.STORE_READ_CYCLES == 3
     assert tfp.pass_length(3, 5, 4) == 6
-    assert tfp.frame_latency(3, 5, 4) == 40
-    assert tfp.frame_latency(0, 0, 4) == 28
+    assert tfp.frame_latency(3, 5, 4) == 41
+    assert tfp.frame_latency(0, 0, 4) == 29
     assert tfp.station_cycles(8, 8, 2) == 67
 
 
 def test_store_fills_while_output_is_held():
     starts = [48 * n for n in range(80)]
-    lost, _ = tfp.slot_schedule(starts, [44] * 80, [36] * 80, release=48 * 80)
+    lost, _ = tfp.slot_schedule(starts, [44] * 80, [37] * 80, release=48 * 80)
     assert lost == [False] * 64 + [True] * 16
-    lost, _ = tfp.slot_schedule(starts, [44] * 80, [36] * 80)
+    lost, _ = tfp.slot_schedule(starts, [44] * 80, [37] * 80)
     assert not any(lost)
 
 

@@ -437,7 +437,7 @@ def frame_segments(layer_bits):
 # cycle figures
 
 STORE_READ_CYCLES = 3
-LATENCY_BASE = 28
+LATENCY_BASE = 29
 STATION_TURN = 3
 
 

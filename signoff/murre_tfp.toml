@@ -1,0 +1,65 @@
+include = "signoff/murre_tfp.limits.toml"
+design = "design.json"
+
+# clk and axi_aclk come from one source, axi_aclk divided by two outside the block
+related_clocks = [["clk", "axi_aclk"]]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/murre_tfp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/murre_tfp.shift.sdc"]
+
+# Scan data ports are timed in func too, since the scan data pins keep their
+# checks while scan_en is 0. They take the tester's share of the period in shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage*", "u_core_reset_axi.stage*"]
+modes = ["func"]
+reason = "core reset, asserted at once and released after two clk edges by u_core_reset, and taken at axi_aclk edges by the two-flop synchronizer u_core_reset_axi for the AXI engine"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+to = ["u_axi_reset.stage*"]
+modes = ["func"]
+reason = "AXI reset, taken at axi_aclk edges by the two-flop synchronizer u_axi_reset so that the engine's outputs change only at its clock edges"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers only OKAY and SLVERR, whose bit 0 is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are decoded by word, so the byte offset is not read"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after floorplan and stitched after placement, and scan_out is tied low in the RTL"
+
+[power]
+workload = "test=workload"
