@@ -35,7 +35,7 @@ sign-off runs are named by their make target and record in ``runs/``.
        and the four pair candidates with the least sharing, then the
        smallest residual, then pair order, are kept. The model uses the same
        rule.
-     - ``test=normal`` (the ghost case, four tracks expected) and
+     - ``test=ghost`` (the ghost case, four tracks expected) and
        ``test=random`` against the model.
    * - DR-3
      - serious
@@ -84,7 +84,7 @@ sign-off runs are named by their make target and record in ``runs/``.
        ``axi_aclk``, drops its ready outputs at an ``axi_aclk`` edge and
        answers an open transaction with SLVERR. STATUS.CORE_RESET records the
        reset (R2-1 changed how the ready outputs are dropped).
-     - ``test=core_reset``: ``rst_n`` at both ``clk`` phases, 0 to 3
+     - ``test=axi_reset``: ``rst_n`` at both ``clk`` phases, 0 to 3
        ``axi_aclk`` cycles after AR and AW handshakes, with exactly one R or
        B per accepted address.
    * - DR-8
@@ -152,9 +152,14 @@ sign-off runs are named by their make target and record in ``runs/``.
        ready as 1 and counts a write that the engine never saw.
      - Both resets reach the engine only through two-flop synchronizers on
        ``axi_aclk``, so its ready outputs change only at ``axi_aclk`` edges.
-       An accepted transaction is answered with SLVERR.
-     - ``test=core_reset`` (as DR-7), with ``rst_n`` falling 2 ns before an
-       ``axi_aclk`` edge.
+       The core's reset is taken from the same synchronized copy of
+       ``rst_n``, so the core enters reset at the edge at which the readies
+       drop. An accepted transaction is answered with SLVERR.
+     - ``test=axi_reset`` (as DR-7). A zero-delay simulation cannot show
+       the edge timing, so it rests on structure: the ready outputs come
+       from ``axi_aclk`` flops whose reset is a synchronizer output, and
+       sign-off times them as clock-to-output paths against the 7.7 ns
+       budget.
    * - R2-2
      - serious
      - ``axi_aresetn`` falls alone just before the ``clk`` edge that
@@ -174,7 +179,7 @@ sign-off runs are named by their make target and record in ``runs/``.
      - Slots are taken and freed at the store's write stage, in segment
        order, with the abort carried on A's last segment, so A's rows are
        written or dropped before B takes the slot.
-     - ``test=full``: the store filled to 63 slots, an abort at count 11
+     - ``test=store_full``: the store filled to 63 slots, an abort at count 11
        followed at once by a good frame whose tracks match the model.
    * - R2-4
      - serious
@@ -184,10 +189,10 @@ sign-off runs are named by their make target and record in ``runs/``.
      - Two passes over the pairs: the first counts use, the second keeps
        one candidate a pair and a running best four. A station takes
        2·P + 3 cycles: 44 a four-proton frame at width 4, latency 37.
-     - ``test=normal`` (ghost case), ``test=random`` against the model,
-       and ``test=workload`` for the cycle figures.
+     - ``test=ghost``, ``test=random`` against the model, and
+       ``test=workload`` for the cycle figures.
 
 Configuration writes in mid-frame and a counter clear in the same cycle as
 an increment were not worked through in the first reading. Their outcomes
 are stated in the interface (Requests that meet) and tested by
-``test=config`` and ``test=counters``.
+``test=config`` and ``test=overflow``.
