@@ -1,0 +1,120 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+DESIGN_JSON ?= design.json
+PAIR_WIDTH ?= $(shell sed -nE 's/^\s*parameter int PAIR_WIDTH = ([0-9]+).*/\1/p' rtl/murre_tfp.sv | head -1)
+
+ifneq ($(shell test "$(THREADS)" -ge 1 -a "$(THREADS)" -le 8 && echo ok),ok)
+$(error THREADS must lie between 1 and 8)
+endif
+
+KIT := build/kit
+FLOW := build/flow
+STAMPS := $(FLOW)/stamps
+LOGS := $(FLOW)/logs
+SDC := constraints/murre_tfp.func.sdc
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+export KIT THREADS PAIR_WIDTH SDC DESIGN_JSON
+export FLOW_DIR := $(FLOW)
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit
+PYROAD := openroad -python -no_splash
+STAMP := python3 flow/stamp.py
+
+.PHONY: flow kit synth floorplan global_place place bench early signoff clean-flow FORCE
+
+flow: place
+
+kit: $(KIT)/manifest.txt
+synth: $(FLOW)/1_synth.v
+floorplan: $(FLOW)/2_floorplan.odb
+global_place: $(FLOW)/3_1_global_place.odb
+place: $(FLOW)/3_place.odb
+
+# stamps follow the content of every input, so a fresh checkout rebuilds nothing that is unchanged
+$(STAMPS)/kit: FORCE
+	@$(STAMP) $@ scripts/setup_kit.py PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+
+$(STAMPS)/synth: $(KIT)/manifest.txt FORCE
+	@$(STAMP) $@ $(DESIGN_JSON) $(RTL) flow/synth.tcl flow/count_cells.py $(KIT)/manifest.txt PAIR_WIDTH=$(PAIR_WIDTH)
+
+$(STAMPS)/2_1_floorplan: $(FLOW)/1_synth.v FORCE
+	@$(STAMP) $@ flow/floorplan.tcl flow/outline.py flow/load.tcl $(FLOW)/1_synth.v $(KIT)/manifest.txt
+
+$(STAMPS)/2_2_macros: $(FLOW)/2_1_floorplan.odb FORCE
+	@$(STAMP) $@ flow/macros.py $(FLOW)/2_1_floorplan.odb
+
+$(STAMPS)/2_3_pins: $(FLOW)/2_2_macros.odb FORCE
+	@$(STAMP) $@ flow/pins.py $(FLOW)/2_2_macros.odb
+
+$(STAMPS)/2_4_scan: $(FLOW)/2_3_pins.odb FORCE
+	@$(STAMP) $@ flow/scan_replace.tcl flow/load.tcl $(FLOW)/2_3_pins.odb
+
+$(STAMPS)/2_5_pdn: $(FLOW)/2_4_scan.odb FORCE
+	@$(STAMP) $@ flow/pdn.tcl flow/load.tcl flow/image.py $(FLOW)/2_4_scan.odb
+
+$(STAMPS)/3_1_global_place: $(FLOW)/2_floorplan.odb FORCE
+	@$(STAMP) $@ flow/global_place.tcl flow/load.tcl $(FLOW)/2_floorplan.odb $(SDC) constraints/murre_tfp.common.sdc
+
+$(STAMPS)/3_2_scan_stitch: $(FLOW)/3_1_global_place.odb FORCE
+	@$(STAMP) $@ flow/scan_stitch.py $(FLOW)/3_1_global_place.odb
+
+$(STAMPS)/3_3_place: $(FLOW)/3_2_scan_stitch.odb FORCE
+	@$(STAMP) $@ flow/place.tcl flow/load.tcl flow/image.py $(FLOW)/3_2_scan_stitch.odb $(SDC) constraints/murre_tfp.common.sdc
+
+# kit copy
+$(KIT)/manifest.txt: $(STAMPS)/kit
+	python3 scripts/setup_kit.py $(KIT)
+
+# synthesis
+$(FLOW)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(FLOW)/reports $(LOGS)
+	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	cat $(FLOW)/reports/synth_cells.txt
+
+# floorplan: outline, macros, pins, scan flops, power grid
+$(FLOW)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+
+$(FLOW)/2_2_macros.odb: $(STAMPS)/2_2_macros
+	$(PYROAD) flow/macros.py 2>&1 | tee $(LOGS)/2_2_macros.log
+
+$(FLOW)/2_3_pins.odb: $(STAMPS)/2_3_pins
+	$(PYROAD) flow/pins.py 2>&1 | tee $(LOGS)/2_3_pins.log
+
+$(FLOW)/2_4_scan.odb: $(STAMPS)/2_4_scan
+	$(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(LOGS)/2_4_scan.log
+
+$(FLOW)/2_floorplan.odb: $(STAMPS)/2_5_pdn
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_5_pdn.log
+	$(PYTHON_EXE) flow/image.py $(FLOW)/2_floorplan.shapes $(FLOW)/reports/2_floorplan.png
+
+# placement: global, scan chains by location, repair and legal placement
+$(FLOW)/3_1_global_place.odb: $(STAMPS)/3_1_global_place
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
+
+$(FLOW)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch
+	$(PYROAD) flow/scan_stitch.py 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
+
+$(FLOW)/3_place.odb: $(STAMPS)/3_3_place
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_3_place.log
+	$(PYTHON_EXE) flow/image.py $(FLOW)/3_place.shapes $(FLOW)/reports/3_place.png
+
+# sign-off
+bench:
+	signoff run signoff/murre_tfp.toml --only lock,design,bench
+
+early: $(FLOW)/3_place.odb
+	signoff run signoff/murre_tfp.toml --early $(FLOW)/3_place.odb
+
+# the whole flow to GDS and the full sign-off run, once clock tree, routing and GDS stages exist
+signoff: flow
+	@echo "signoff: the flow ends at placement; clock tree, routing and GDS stages are not written yet" >&2
+	@false
+
+clean-flow:
+	rm -rf $(FLOW)
