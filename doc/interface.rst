@@ -543,7 +543,7 @@ Requests that meet
      - The clear wins and the increment of the same cycle is kept, so the
        counter reads 1.
    * - configuration write while frames are in flight
-     - The new value applies from the next ``clk`` cycle. Which of the frames
+     - The new value applies within two ``clk`` cycles. Which of the frames
        then in flight see it is not specified. Software changes
        configuration while no frame is in flight, and every frame that
        starts after the write response sees the new value.

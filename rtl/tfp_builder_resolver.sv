@@ -12,21 +12,19 @@ module tfp_builder_resolver #(
   output logic [3:0]                winner_column
 );
 
-  logic                   score_clk;
-  logic                   candidate_clk;
-  logic [SCORE_WIDTH-1:0] score [16];
-  logic [15:0]            candidate;
-  logic [15:0]            candidate_next;
-  logic [15:0]            row_leader;
-  logic [SCORE_WIDTH-1:0] row_score [4];
-  logic [3:0]             row_present;
-  logic [3:0]             row_first [4];
+  logic         order_clk;
+  logic         candidate_clk;
+  logic [119:0] order_next;
+  logic [119:0] order;
+  logic [15:0]  ahead [16];
+  logic [15:0]  candidate;
+  logic [15:0]  candidate_next;
 
-  tfp_clock_gate u_score_gate (
+  tfp_clock_gate u_order_gate (
     .clk         (clk),
     .enable      (load),
     .test_enable (scan_en),
-    .gated_clk   (score_clk)
+    .gated_clk   (order_clk)
   );
 
   tfp_clock_gate u_candidate_gate (
@@ -36,65 +34,42 @@ module tfp_builder_resolver #(
     .gated_clk   (candidate_clk)
   );
 
-  // scores held for the four steps
-  always_ff @(posedge score_clk) begin
-    for (int i = 0; i < 16; i++) begin
-      score[i] <= score_in[SCORE_WIDTH*i +: SCORE_WIDTH];
-    end
-  end
+  // order of every two candidates by (score, index), fixed for the four
+  // steps; only the upper triangle is stored, the lower one is its inverse
+  for (genvar i = 0; i < 16; i++) begin : g_order
+    for (genvar j = 0; j < 16; j++) begin : g_against
+      localparam int UPPER = i * (31 - i) / 2 + j - i - 1;
+      localparam int LOWER = j * (31 - j) / 2 + i - j - 1;
 
-  // rank within each row first; those comparisons do not change between
-  // steps, so only the four row leaders are compared after the mask
-  for (genvar r = 0; r < 4; r++) begin : g_row
-    logic [3:0]             first [4];
-    logic [3:0]             leader;
-    logic [SCORE_WIDTH-1:0] leader_score;
-
-    for (genvar c = 0; c < 4; c++) begin : g_rank
-      for (genvar d = 0; d < 4; d++) begin : g_against
-        if (c < d) begin : g_lower
-          assign first[c][d] = score[4*r+c] <= score[4*r+d];
-        end else if (c > d) begin : g_higher
-          assign first[c][d] = ~first[d][c];
-        end else begin : g_self
-          assign first[c][d] = 1'b1;
-        end
-      end
-      assign leader[c] = candidate[4*r+c] & (&(first[c] | ~candidate[4*r +: 4]));
-    end
-
-    always_comb begin
-      leader_score = '0;
-      for (int c = 0; c < 4; c++) begin
-        leader_score = leader_score | ({SCORE_WIDTH{leader[c]}} & score[4*r+c]);
-      end
-    end
-
-    assign row_leader[4*r +: 4] = leader;
-    assign row_score[r] = leader_score;
-    assign row_present[r] = |candidate[4*r +: 4];
-  end
-
-  // rows in index order, so the lower row wins a tie
-  for (genvar r = 0; r < 4; r++) begin : g_row_rank
-    for (genvar s = 0; s < 4; s++) begin : g_against
-      if (r < s) begin : g_lower
-        assign row_first[r][s] = row_score[r] <= row_score[s];
-      end else if (r > s) begin : g_higher
-        assign row_first[r][s] = ~row_first[s][r];
+      if (i < j) begin : g_upper
+        assign order_next[UPPER] = score_in[SCORE_WIDTH*i +: SCORE_WIDTH] <= score_in[SCORE_WIDTH*j +: SCORE_WIDTH];
+        assign ahead[i][j] = order[UPPER];
+      end else if (i > j) begin : g_lower
+        assign ahead[i][j] = ~order[LOWER];
       end else begin : g_self
-        assign row_first[r][s] = 1'b1;
+        assign ahead[i][j] = 1'b1;
       end
     end
-    assign winner_row[r] = row_present[r] & (&(row_first[r] | ~row_present));
-    assign winner[4*r +: 4] = row_leader[4*r +: 4] & {4{winner_row[r]}};
   end
 
-  // drop every candidate that shares a point with the winner
+  always_ff @(posedge order_clk) begin
+    order <= order_next;
+  end
+
+  // the winner is the candidate ahead of every other candidate left
+  for (genvar i = 0; i < 16; i++) begin : g_winner
+    assign winner[i] = candidate[i] & (&(ahead[i] | ~candidate));
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    assign winner_row[r] = |winner[4*r +: 4];
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_column
     assign winner_column[c] = winner[c] | winner[c+4] | winner[c+8] | winner[c+12];
   end
 
+  // drop every candidate that shares a point with the winner
   for (genvar i = 0; i < 16; i++) begin : g_next
     assign candidate_next[i] = candidate[i] & ~winner_row[i/4] & ~winner_column[i%4];
   end

@@ -22,6 +22,24 @@ module tfp_track_builder (
   output logic [63:0] rec_data
 );
 
+  // local copy of the gates and gain
+  // The register file is placed at the far edge and every gate fans out to 16
+  // or 32 comparators, so the copy keeps that wire out of the compare cycles.
+  // A new value therefore applies one cycle later.
+  logic [3:0] gate_tx;
+  logic [3:0] gate_ty;
+  logic [4:0] gate_scat;
+  logic [5:0] gate_pos;
+  logic [2:0] proj_gain;
+
+  always_ff @(posedge clk) begin
+    gate_tx <= cfg_gate_tx;
+    gate_ty <= cfg_gate_ty;
+    gate_scat <= cfg_gate_scat;
+    gate_pos <= cfg_gate_pos;
+    proj_gain <= cfg_proj_gain;
+  end
+
   // point handshake
   logic       point_take;
   logic       first_take;
@@ -189,7 +207,7 @@ module tfp_track_builder (
       assign fits_d = (slope_d[11:4] == {8{slope_d[11]}});
       assign size_x = slope_x[4] ? 5'd0 - slope_x[4:0] : slope_x[4:0];
       assign size_d = slope_d[4] ? 5'd0 - slope_d[4:0] : slope_d[4:0];
-      assign pass_next[4*a+b] = first_present[a] & second_present[b] & fits_x & fits_d & (size_x <= {1'b0, cfg_gate_tx}) & (size_d <= {1'b0, cfg_gate_ty});
+      assign pass_next[4*a+b] = first_present[a] & second_present[b] & fits_x & fits_d & (size_x <= {1'b0, gate_tx}) & (size_d <= {1'b0, gate_ty});
       assign size_x_next[4*a+b] = size_x[3:0];
       assign size_d_next[4*a+b] = size_d[3:0];
       assign sign_x_next[4*a+b] = slope_x[10];
@@ -363,8 +381,8 @@ module tfp_track_builder (
 
     assign slope_x = {{3{entry_tx[e][4]}}, entry_tx[e]};
     assign slope_d = {{3{entry_ty[e][4]}}, entry_ty[e]};
-    assign gain_x = ({8{cfg_proj_gain[0]}} & slope_x) + ({8{cfg_proj_gain[1]}} & {slope_x[6:0], 1'b0}) + ({8{cfg_proj_gain[2]}} & {slope_x[5:0], 2'b0});
-    assign gain_d = ({8{cfg_proj_gain[0]}} & slope_d) + ({8{cfg_proj_gain[1]}} & {slope_d[6:0], 1'b0}) + ({8{cfg_proj_gain[2]}} & {slope_d[5:0], 2'b0});
+    assign gain_x = ({8{proj_gain[0]}} & slope_x) + ({8{proj_gain[1]}} & {slope_x[6:0], 1'b0}) + ({8{proj_gain[2]}} & {slope_x[5:0], 2'b0});
+    assign gain_d = ({8{proj_gain[0]}} & slope_d) + ({8{proj_gain[1]}} & {slope_d[6:0], 1'b0}) + ({8{proj_gain[2]}} & {slope_d[5:0], 2'b0});
     assign projection_x_next[e] = {2'b00, entry_x[e]} + {{4{gain_x[7]}}, gain_x};
     assign projection_d_next[e] = {entry_d[e][10], entry_d[e]} + {{4{gain_d[7]}}, gain_d};
   end
@@ -383,18 +401,21 @@ module tfp_track_builder (
     end
   end
 
-  // match residuals and position gate, kept as sign and magnitude
+  // match residuals, scattering and gates; residuals are kept as sign and
+  // magnitude, scattering only as the sum of its magnitudes
   logic        residual_clk;
   logic [5:0]  size_x_residual [16];
   logic [5:0]  size_d_residual [16];
   logic [15:0] sign_x_residual;
   logic [15:0] sign_d_residual;
-  logic [15:0] near_next;
+  logic [5:0]  scatter_residual [16];
+  logic [15:0] pass_residual;
   logic [5:0]  match_size_x [16];
   logic [5:0]  match_size_d [16];
   logic [15:0] match_sign_x;
   logic [15:0] match_sign_d;
-  logic [15:0] match_near;
+  logic [5:0]  match_scatter [16];
+  logic [15:0] match_pass;
 
   for (genvar e = 0; e < 4; e++) begin : g_residual_entry
     for (genvar f = 0; f < 4; f++) begin : g_residual_exit
@@ -404,6 +425,12 @@ module tfp_track_builder (
       logic        fits_d;
       logic [6:0]  size_x;
       logic [6:0]  size_d;
+      logic        near;
+      logic [5:0]  scatter_x;
+      logic [5:0]  scatter_y;
+      logic [5:0]  size_sx;
+      logic [5:0]  size_sy;
+      logic        straight;
 
       assign residual_x = {2'b00, exit_x[f]} - projection_x[e];
       assign residual_d = {{2{exit_d[f][10]}}, exit_d[f]} - {projection_d[e][11], projection_d[e]};
@@ -411,11 +438,20 @@ module tfp_track_builder (
       assign fits_d = (residual_d[12:6] == {7{residual_d[12]}});
       assign size_x = residual_x[6] ? 7'd0 - residual_x[6:0] : residual_x[6:0];
       assign size_d = residual_d[6] ? 7'd0 - residual_d[6:0] : residual_d[6:0];
-      assign near_next[4*e+f] = fits_x & fits_d & (size_x <= {1'b0, cfg_gate_pos}) & (size_d <= {1'b0, cfg_gate_pos});
+      assign near = fits_x & fits_d & (size_x <= {1'b0, gate_pos}) & (size_d <= {1'b0, gate_pos});
+
+      assign scatter_x = {exit_tx[f][4], exit_tx[f]} - {entry_tx[e][4], entry_tx[e]};
+      assign scatter_y = {exit_ty[f][4], exit_ty[f]} - {entry_ty[e][4], entry_ty[e]};
+      assign size_sx = scatter_x[5] ? 6'd0 - scatter_x : scatter_x;
+      assign size_sy = scatter_y[5] ? 6'd0 - scatter_y : scatter_y;
+      assign straight = (size_sx <= {1'b0, gate_scat}) & (size_sy <= {1'b0, gate_scat});
+
+      assign pass_residual[4*e+f] = entry_valid[e] & exit_valid[f] & near & straight;
       assign size_x_residual[4*e+f] = size_x[5:0];
       assign size_d_residual[4*e+f] = size_d[5:0];
       assign sign_x_residual[4*e+f] = residual_x[11];
       assign sign_d_residual[4*e+f] = residual_d[12];
+      assign scatter_residual[4*e+f] = size_sx + size_sy;
     end
   end
 
@@ -427,36 +463,24 @@ module tfp_track_builder (
   );
 
   always_ff @(posedge residual_clk) begin
-    match_near <= near_next;
+    match_pass <= pass_residual;
     match_sign_x <= sign_x_residual;
     match_sign_d <= sign_d_residual;
     for (int i = 0; i < 16; i++) begin
       match_size_x[i] <= size_x_residual[i];
       match_size_d[i] <= size_d_residual[i];
+      match_scatter[i] <= scatter_residual[i];
     end
   end
 
-  // match scores, scattering gate and resolution
+  // match scores and resolution
   logic [127:0] match_score;
-  logic [15:0]  match_candidate;
   logic [15:0]  match_winner;
   logic [3:0]   match_row;
   logic [3:0]   match_column;
 
-  for (genvar e = 0; e < 4; e++) begin : g_score_entry
-    for (genvar f = 0; f < 4; f++) begin : g_score_exit
-      logic [5:0] scatter_x;
-      logic [5:0] scatter_y;
-      logic [5:0] size_sx;
-      logic [5:0] size_sy;
-
-      assign scatter_x = {exit_tx[f][4], exit_tx[f]} - {entry_tx[e][4], entry_tx[e]};
-      assign scatter_y = {exit_ty[f][4], exit_ty[f]} - {entry_ty[e][4], entry_ty[e]};
-      assign size_sx = scatter_x[5] ? 6'd0 - scatter_x : scatter_x;
-      assign size_sy = scatter_y[5] ? 6'd0 - scatter_y : scatter_y;
-      assign match_candidate[4*e+f] = entry_valid[e] & exit_valid[f] & match_near[4*e+f] & (size_sx <= {1'b0, cfg_gate_scat}) & (size_sy <= {1'b0, cfg_gate_scat});
-      assign match_score[8*(4*e+f) +: 8] = {2'b00, match_size_x[4*e+f]} + {2'b00, match_size_d[4*e+f]} + {2'b00, size_sx} + {2'b00, size_sy};
-    end
+  for (genvar i = 0; i < 16; i++) begin : g_match_score
+    assign match_score[8*i +: 8] = {2'b00, match_size_x[i]} + {2'b00, match_size_d[i]} + {2'b00, match_scatter[i]};
   end
 
   tfp_builder_resolver #(
@@ -466,7 +490,7 @@ module tfp_track_builder (
     .scan_en       (scan_en),
     .load          (exit_stage[8]),
     .step          (|exit_stage[12:9]),
-    .candidate_in  (match_candidate),
+    .candidate_in  (match_pass),
     .score_in      (match_score),
     .winner        (match_winner),
     .winner_row    (match_row),
