@@ -151,13 +151,19 @@ Each run is selected by ``+test=NAME`` and ``+seed=N``. The gaps in
      - DR-2
    * - gates
      - ``+test=gates +seed=3``
-     - tracks at both limits of every gate, each field against the model
+     - tracks at both limits of every gate, each field against the model;
+       frames in which entry track *e* meets exit track (*e* + *n*) mod 4
+       with rx or rd between 65 and 186 in magnitude, beyond the 7-bit
+       field, at every index pair and both signs, which give no record
      - DR-4
    * - random
      - ``+test=random +seed=4``
      - random occupancy; 24 frames on an empty store for the latency and
        its P term, then stalls of 30% with mask reads and rewrites, writes to
-       unused mask words and counter reads in traffic
+       unused mask words and counter reads in traffic; 60 frames whose
+       proton clusters have noise strips beside them, chosen so that the
+       4-strip blocks holding their last strips show every pattern at every
+       block position, with runs entering and leaving blocks
      - DR-2, store read
    * - framing
      - ``+test=framing +seed=5``
@@ -183,7 +189,11 @@ Each run is selected by ``+test=NAME`` and ``+seed=N``. The gaps in
        an AW handshake at both phases, one response per accepted address and
        STATUS.CORE_RESET set; then ``axi_aresetn`` after AW alone, W alone and
        both, in traffic, with the written word old or new and never mixed,
-       the configuration kept and records continuing
+       the configuration kept and records continuing; then ``axi_aresetn``
+       0 to 3 ``axi_aclk`` cycles after the handshakes of a configuration
+       register write and of a mask write, at both ``clk`` phases, each
+       followed by a read of every configuration register and of mask words
+       of counts 0 to 11
      - DR-7
    * - mask
      - ``+test=mask +seed=9``
@@ -195,8 +205,14 @@ Each run is selected by ``+test=NAME`` and ``+seed=N``. The gaps in
      - ``+test=store_full +seed=10``
      - ``trk_ready`` held low until ``busy`` rises and ten frames more, then
        50% stalls; ``frame_lost`` pulses equal to LOST_FRAMES, records of the
-       surviving frames against the model, STATUS.BUSY
-     - store
+       surviving frames against the model, STATUS.BUSY; then, with
+       ``trk_ready`` low, the store refilled to 63 slots, a frame A that
+       takes the last slot and is aborted by ``hit_last`` at count 11, and at
+       once a good frame B: no frame lost, every record of the refill and of
+       B against the model, none from A; then the overflow case, and each
+       counter cleared in turn while the others are not 0, with all five
+       read after every clear
+     - store, DR-5, counters
    * - config
      - ``+test=config +seed=11``
      - config_a frames, config_b written while idle, config_b frames, then
@@ -217,3 +233,11 @@ write reaches the register file is not visible. The overflow run therefore
 checks that the count after the clear steps by at most one record per
 ``clk`` offset, from none to all of them. Counter saturation at 0xFFFF and
 frame number wrap beyond 256 frames without records are not exercised.
+
+The refill in the store_full run relies on the frame that raised ``busy``
+from an empty store having taken slot 64, so that the same frames sent again
+leave one slot free. The slot count itself cannot be read at the ports.
+
+The cluster counts and overflow flags of the station header row are not used
+by any unit that drives a port, so a fault in them cannot be seen by this
+testbench.

@@ -441,11 +441,73 @@ def corner_limit_frame(config):
     return FrameSpec([points_proton(points, config, None, None, "all limits")])
 
 
+def residual_frame(rng, config, quantity, sign, shift):
+    """Entry track e against exit track (e + shift) mod 4 with rx or rd just beyond the 7-bit field.
+
+    Every other entry-exit combination misses by far in the other coordinate,
+    and the track scores put entry and exit tracks in index order, so the frame
+    has no match and tests the position gate at four index pairs.
+    """
+    gain = config.proj_gain
+    for _ in range(500):
+        bands = [-600, -200, 200, 600] if quantity == "x" else [100, 350, 600, 850]
+        rng.shuffle(bands)
+        protons = []
+        for e in range(4):
+            f = (e + shift) % 4
+            beyond = sign * rng.randint(config.gate_pos + 2, 2 * config.gate_pos + 60)
+            if quantity == "x":
+                x1 = rng.randint(150, 870)
+                d1 = bands[e] + rng.randint(-20, 20)
+                x2 = x1 + gain * e + beyond
+                d2 = d1
+            else:
+                x1 = bands[e] + rng.randint(-20, 20)
+                d1 = rng.randint(-450, 450)
+                x2 = x1 + gain * e
+                d2 = d1 + beyond
+            points = [(x1 - e, d1), (x1, d1), (x2, d2), (x2 + f, d2)]
+            protons.append(points)
+        # exit f is built from entry e, so reorder the halves by exit index
+        halves = [None] * 4
+        for e in range(4):
+            halves[(e + shift) % 4] = protons[e][2:]
+        joined = [protons[n][:2] + halves[n] for n in range(4)]
+        if not all(in_range(points) for points in joined):
+            continue
+        try:
+            made = [points_proton(points, config, None, None, f"{quantity} beyond field")
+                    for points in joined]
+        except ValueError:
+            continue
+        if not all(fits(p.runs(), [r for q in made[:n] for r in q.runs()]) for n, p in enumerate(made)):
+            continue
+        spec = FrameSpec(made, expect=[])
+        frame = tfp.Model(config).run(spec.segments()).frames[0]
+        if any(len(station.candidates) != 4 for station in frame.stations):
+            continue
+        points = [station.points for station in frame.stations]
+        entry = tfp.build_tracks(points[0], points[1], config)
+        exits = tfp.build_tracks(points[2], points[3], config)
+        if len(entry) != 4 or len(exits) != 4 or frame.records:
+            continue
+        if [t.score for t in entry] != [0, 1, 2, 3] or [t.score for t in exits] != [0, 1, 2, 3]:
+            continue
+        return spec
+    raise RuntimeError("no residual frame found")
+
+
+def residual_frames(config, rng):
+    return [residual_frame(rng, config, quantity, sign, shift)
+            for quantity in ("x", "d") for sign in (1, -1) for shift in range(4)]
+
+
 def gates_case():
     writes = config_writes(gate_tx=15, gate_ty=15, gate_scat=29, gate_pos=63)
     case = Case("gates", writes, [])
     config = case.config()
     case.frames = limit_frames(config) + field_frames(config) + [corner_limit_frame(config)]
+    case.frames += residual_frames(config, random.Random(303))
     return case
 
 
@@ -461,6 +523,88 @@ def noise_runs(rng, protons, count):
     return noise
 
 
+def block_contexts(layer, run):
+    """Noise runs that give the 4-strip block holding the run's last strip each pattern.
+
+    Yields (key, noise) with key = (block, pattern, next strip, place of the last
+    strip in the block), for every choice of the strips around the run.
+    """
+    first, last = run
+    base = last - last % 4
+    block = (last % tfp.QUARTER) // 4
+    window = list(range(base, min(base + 5, tfp.STRIPS)))
+    forced = {strip: int(first <= strip <= last) for strip in window}
+    for strip in (first - 1, last + 1):
+        if strip in forced:
+            forced[strip] = 0
+    free = [strip for strip in window if strip not in forced or (strip not in range(first - 1, last + 2))]
+    free = [strip for strip in free if strip < first - 1 or strip > last + 1]
+    for choice in range(1 << len(free)):
+        bits = dict(forced)
+        for n, strip in enumerate(free):
+            bits[strip] = choice >> n & 1
+        noise = []
+        strip = base
+        while strip < window[-1] + 1:
+            if bits.get(strip) and strip in free:
+                start = strip
+                while strip + 1 in free and bits.get(strip + 1):
+                    strip += 1
+                noise.append((layer, (start, strip)))
+            strip += 1
+        pattern = sum(bits[base + n] << n for n in range(4))
+        following = bits.get(base + 4, 0)
+        yield (block, pattern, following, last % 4), noise
+
+
+def layer_load(runs, layer):
+    quarters = [0] * 4
+    total = 0
+    for other_layer, run in runs:
+        if other_layer == layer:
+            quarters[tfp.report_quarter(run[1])] += 1
+            total += 1
+    return total, max(quarters)
+
+
+def pattern_frames(rng, config, count):
+    """Frames whose clusters meet every 4-strip pattern of the finder's blocks, at every block.
+
+    Each proton cluster gets neighbouring noise strips chosen so that the block of
+    its last strip shows a pattern not yet covered, so a wrong lookup changes a
+    proton's centroid and shows in its track record.
+    """
+    covered = set()
+    frames = []
+    while len(frames) < count:
+        protons = random_protons(rng, config, 4, residuals=[0], angle=6, kink=3)
+        runs = [run for p in protons for run in p.runs()]
+        noise = []
+        keys = []
+        for layer, run in runs:
+            options = []
+            for key, extra in block_contexts(layer, run):
+                if key in covered or len(extra) > 2:
+                    continue
+                if not fits(extra, runs + noise):
+                    continue
+                total, widest = layer_load(runs + noise + extra, layer)
+                if total > tfp.LAYER_LIMIT or widest > tfp.SEGMENT_LIMIT:
+                    continue
+                options.append((key, extra))
+            if options:
+                key, extra = rng.choice(options)
+                noise += extra
+                keys.append(key)
+        spec = FrameSpec(protons, noise)
+        frame = tfp.Model(config).run(spec.segments()).frames[0]
+        if frame.cluster_overflows or not check_frame(spec, frame, config):
+            continue
+        covered.update(keys)
+        frames.append(spec)
+    return frames, covered
+
+
 def random_case():
     config = tfp.Config()
     frames = []
@@ -470,6 +614,7 @@ def random_case():
             protons = random_protons(rng, config, rng.randint(0, 6), angle=9, kink=4)
             noise = noise_runs(rng, protons, rng.randint(0, 10))
             frames.append(FrameSpec(protons, noise, "subset"))
+    frames += pattern_frames(random.Random(15), config, 60)[0]
     return Case("random", [], frames)
 
 

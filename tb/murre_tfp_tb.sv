@@ -96,6 +96,19 @@ module murre_tfp_tb;
     endcase
   endfunction
 
+  function automatic logic [11:0] config_address(input int index);
+    case (index)
+      0: return ADDR_STEREO_OFFSET;
+      1: return ADDR_STEREO_WINDOW;
+      2: return ADDR_WIDTH_MAX;
+      3: return ADDR_GATE_TX;
+      4: return ADDR_GATE_TY;
+      5: return ADDR_GATE_SCAT;
+      6: return ADDR_GATE_POS;
+      default: return ADDR_PROJ_GAIN;
+    endcase
+  endfunction
+
   function automatic bit is_config_register(input logic [11:0] address);
     return register_bits(address) != 0 && address < ADDR_MASK;
   endfunction
@@ -535,6 +548,18 @@ module murre_tfp_tb;
         frame_records[copy]++;
         exp_n++;
       end
+  endtask
+
+  // the first segments of a frame again, as a new frame aborted by hit_last at count last_count
+  task automatic append_aborted_copy(input int frame, input int last_count, input int slot);
+    int first;
+    first = stream_n;
+    if (stream_n + last_count + 1 > STREAM_MAX) abort_run("segment stream memory too small for this test");
+    for (int i = 0; i <= last_count; i++) stream_seg[first + i] = stream_seg[frame_first[frame] + i];
+    stream_seg[first + last_count][128] = 1'b1;
+    stream_n += last_count + 1;
+    add_frames(first, last_count + 1, slot);
+    frame_aborted[frame_n - 1] = 1;
   endtask
 
   // trk_ready policy: 0 always 1, 1 random stalls, 2 held low
@@ -1473,7 +1498,7 @@ module murre_tfp_tb;
   endtask
 
   // axi_aresetn in mid-write: the write happens whole or not at all, and the core runs on
-  task automatic aresetn_trial(input int kind, input int delay, input logic [11:0] address);
+  task automatic aresetn_trial(input int kind, input int delay, input logic [11:0] address, input int phase = 0);
     logic [31:0] old_word;
     logic [31:0] new_word;
     logic [31:0] data;
@@ -1506,6 +1531,7 @@ module murre_tfp_tb;
       if (w_done) s_axi_wvalid = 1'b0;
     end
     repeat (delay) @(posedge axi_aclk);
+    if (phase == 1) @(posedge clk);
     #1;
     axi_aresetn = 1'b0;
     s_axi_awvalid = 1'b0;
@@ -1520,6 +1546,7 @@ module murre_tfp_tb;
     axi_read(address, data, response, done);
     if (done && response !== OKAY)
       mismatch($sformatf("first read after axi_aresetn of %03h answered %02b", address, response));
+    new_word = new_word & register_bits(address);
     if (done && data !== old_word && data !== new_word)
       mismatch($sformatf("write cut by axi_aresetn left %08h at %03h, neither the old %08h nor the new %08h", data,
                          address, old_word, new_word));
@@ -1567,6 +1594,23 @@ module murre_tfp_tb;
     check_records_complete("axi_reset");
     check_idle("axi_reset");
     check_counters(slot_counter[0], 6'b111111, "after axi_aresetn in traffic");
+
+    // axi_aresetn at every axi_aclk edge 0 to 3 after the handshakes of a register write and of a
+    // mask write, at both clk phases; nothing but the written word may change
+    for (int phase = 0; phase < 2; phase++)
+      for (int delay = 0; delay < 4; delay++)
+        for (int kind = 0; kind < 3; kind++)
+          for (int target = 0; target < 2; target++) begin
+            logic [11:0] address;
+            address = (target == 0) ? config_address((3 * delay + kind + phase) % 8)
+                                    : 12'(ADDR_MASK + 16 * (kind + 3 * delay) + 4 * phase);
+            aresetn_trial(kind, delay, address, phase);
+            check_config("configuration after axi_aresetn in a write");
+            for (int count = 0; count < 12; count++)
+              for (int word = 0; word < 2; word++)
+                reg_check(12'(ADDR_MASK + 16 * count + 4 * word), shadow[(ADDR_MASK >> 2) + 4 * count + word],
+                          "mask word after axi_aresetn in a write");
+          end
   endtask
 
   // mask words written in the first cycle the engine allows after rst_n
@@ -1695,6 +1739,78 @@ module murre_tfp_tb;
                    "store_full");
     reg_read(ADDR_STATUS, data);
     if (data[1] !== 1'b0) mismatch("STATUS.BUSY still 1 once the store has drained");
+    if (busy_frame >= 1) last_slot_abort(busy_frame);
+    counter_clear_test();
+  endtask
+
+  // the store refilled to 63 slots, then frame A takes the last slot and is aborted at count 11,
+  // and frame B follows at once; the frame that raised busy from an empty store took slot 64
+  task automatic last_slot_abort(input int busy_frame);
+    int first_new;
+    int frame_a;
+    int frame_b;
+    int lost_before;
+    first_new = frame_n;
+    for (int f = 0; f < busy_frame; f++) append_frame_copy(f, 0);
+    frame_a = frame_n;
+    append_aborted_copy(busy_frame, 11, 0);
+    frame_b = frame_n;
+    append_frame_copy(busy_frame + 1, 0);
+    skip_any = 0;
+    skip_below = first_new;
+    lost_before = lost_pulses;
+    ready_mode = 2;
+    drive_segments(frame_first[first_new], frame_last[frame_b]);
+    wait_cycles(200);
+    if (busy !== 1'b0 && busy !== 1'b1) mismatch("busy unknown after the last slot was freed by an abort");
+    ready_mode = 0;
+    wait_drained(600);
+    check_records_complete("last slot aborted");
+    check_idle("last slot aborted");
+    if (lost_pulses != lost_before)
+      mismatch($sformatf("%0d frames lost while 63 slots were held and the 64th was freed by an abort",
+                         lost_pulses - lost_before));
+    if (!frame_presented[frame_b]) mismatch($sformatf("frame B (%0d) after the aborted last slot gave no record", frame_b));
+    $display("STORE %0d frames refilled, frame %0d aborted at count 11 in the last slot, frame %0d after it",
+             busy_frame, frame_a, frame_b);
+  endtask
+
+  // a clear of one counter leaves the others alone
+  task automatic counter_clear_test();
+    logic [31:0] held [5];
+    logic [31:0] data;
+    int copy;
+    load_case("overflow", 1);
+    append_case(1);
+    skip_below = frame_n;
+    send_frames(frame_n - slot_frame_n[1], frame_n - 1, 0);
+    wait_drained(400);
+    check_records_complete("overflow frames after the store drained");
+    for (int i = 0; i < 5; i++) begin
+      reg_read(counter_address(i), held[i]);
+      if (held[i] == 0) mismatch($sformatf("%s is 0 held the clear test", counter_name(i)));
+    end
+    for (int pass = 0; pass < 5; pass++) begin
+      int cleared;
+      cleared = (pass == 0) ? CNT_TRACKS : pass - 1;
+      if (pass == 1) begin
+        // records again, so that TRACKS is not 0 while the other counters are cleared
+        copy = frame_n;
+        append_frame_copy(frame_n - 1, 1);
+        drive_segments(frame_first[copy], frame_last[copy]);
+        wait_drained(400);
+        for (int i = 0; i < 5; i++) reg_read(counter_address(i), held[i]);
+        if (held[CNT_TRACKS] == 0) mismatch("TRACKS is 0 after a frame with records");
+      end
+      reg_write(counter_address(cleared), 32'h0);
+      held[cleared] = 0;
+      for (int i = 0; i < 5; i++) begin
+        reg_read(counter_address(i), data);
+        if (data !== held[i])
+          mismatch($sformatf("%s reads %0d after a clear of %s, expected %0d", counter_name(i), data,
+                             counter_name(cleared), held[i]));
+      end
+    end
   endtask
 
   // clear against increment: TRACKS cleared while a frame's records leave, swept one clk cycle at a time
