@@ -24,16 +24,30 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit
 PYROAD := openroad -python -no_splash
 STAMP := python3 flow/stamp.py
+STAGE_SOURCES := flow/load.tcl $(SDC) constraints/murre_tfp.common.sdc
 
-.PHONY: flow kit synth floorplan global_place place bench early signoff clean-flow FORCE
+# a stage's log, its run time in logs/times.txt, and a command that runs even when the stage fails
+define stage
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); $(1) 2>&1 | tee $(LOGS)/$(2).log; status=$$?; $(if $(3),$(3);) [ $$status -eq 0 ] && \
+	  echo "$(2) $$(( $$(date +%s) - start )) s, THREADS=$(THREADS)" | tee -a $(LOGS)/times.txt
+endef
 
-flow: place
+.PHONY: flow kit synth floorplan global_place place cts global_route detailed_route final gds bench early signoff \
+  clean-flow FORCE
+
+flow: gds
 
 kit: $(KIT)/manifest.txt
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 global_place: $(FLOW)/3_1_global_place.odb
 place: $(FLOW)/3_place.odb
+cts: $(FLOW)/4_cts.odb
+global_route: $(FLOW)/5_1_grt.odb
+detailed_route: $(FLOW)/5_2_drt.odb
+final: $(FLOW)/6_final.odb
+gds: $(FLOW)/6_final.gds
 
 # stamps follow the content of every input, so a fresh checkout rebuilds nothing that is unchanged
 $(STAMPS)/kit: FORCE
@@ -65,6 +79,21 @@ $(STAMPS)/3_2_scan_stitch: $(FLOW)/3_1_global_place.odb FORCE
 
 $(STAMPS)/3_3_place: $(FLOW)/3_2_scan_stitch.odb FORCE
 	@$(STAMP) $@ flow/place.tcl flow/load.tcl flow/image.py $(FLOW)/3_2_scan_stitch.odb $(SDC) constraints/murre_tfp.common.sdc
+
+$(STAMPS)/4_cts: $(FLOW)/3_place.odb FORCE
+	@$(STAMP) $@ flow/cts.tcl flow/image.py $(STAGE_SOURCES) $(FLOW)/3_place.odb $(KIT)/manifest.txt
+
+$(STAMPS)/5_1_grt: $(FLOW)/4_cts.odb FORCE
+	@$(STAMP) $@ flow/grt.tcl flow/image.py $(STAGE_SOURCES) $(FLOW)/4_cts.odb
+
+$(STAMPS)/5_2_drt: $(FLOW)/5_1_grt.odb FORCE
+	@$(STAMP) $@ flow/drt.tcl flow/load.tcl $(FLOW)/5_1_grt.odb
+
+$(STAMPS)/6_final: $(FLOW)/5_2_drt.odb FORCE
+	@$(STAMP) $@ flow/final.tcl $(STAGE_SOURCES) $(FLOW)/5_2_drt.odb
+
+$(STAMPS)/6_gds: $(FLOW)/6_final.odb FORCE
+	@$(STAMP) $@ flow/stream.py flow/image.py $(FLOW)/6_final.def $(KIT)/manifest.txt
 
 # kit copy
 $(KIT)/manifest.txt: $(STAMPS)/kit
@@ -101,8 +130,31 @@ $(FLOW)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch
 	$(PYROAD) flow/scan_stitch.py 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
 
 $(FLOW)/3_place.odb: $(STAMPS)/3_3_place
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_3_place.log
+	$(call stage,$(OPENROAD) flow/place.tcl,3_3_place)
 	$(PYTHON_EXE) flow/image.py $(FLOW)/3_place.shapes $(FLOW)/reports/3_place.png
+
+# clock trees for clk and axi_aclk, memories clocked early, repair at both corners
+$(FLOW)/4_cts.odb: $(STAMPS)/4_cts
+	$(call stage,$(OPENROAD) flow/cts.tcl,4_cts)
+	$(PYTHON_EXE) flow/image.py $(FLOW)/4_cts.shapes $(FLOW)/reports/4_cts.png
+
+# routing: global route and antenna diodes, detailed route
+$(FLOW)/5_1_grt.odb: $(STAMPS)/5_1_grt
+	$(call stage,$(OPENROAD) flow/grt.tcl,5_1_grt,$(PYTHON_EXE) flow/image.py $(FLOW)/5_1_grt.shapes \
+	  $(FLOW)/reports/5_1_grt.png $(FLOW)/reports/grt_congestion.rpt)
+
+$(FLOW)/5_2_drt.odb: $(STAMPS)/5_2_drt
+	$(call stage,$(OPENROAD) flow/drt.tcl,5_2_drt)
+
+# fill, final database and DEF, extracted timing, GDS
+$(FLOW)/6_final.odb: $(STAMPS)/6_final
+	$(call stage,$(OPENROAD) flow/final.tcl,6_final)
+
+$(FLOW)/6_final.def: $(FLOW)/6_final.odb
+
+$(FLOW)/6_final.gds: $(STAMPS)/6_gds
+	$(call stage,$(PYTHON_EXE) flow/stream.py,6_gds)
+	$(PYTHON_EXE) flow/image.py $(FLOW)/6_final.gds $(FLOW)/reports/6_final.png
 
 # sign-off
 bench:
@@ -111,10 +163,9 @@ bench:
 early: $(FLOW)/3_place.odb
 	signoff run signoff/murre_tfp.toml --early $(FLOW)/3_place.odb
 
-# the whole flow to GDS and the full sign-off run, once clock tree, routing and GDS stages exist
+# every stage to GDS, then the whole sign-off run; hours, so outside CI
 signoff: flow
-	@echo "signoff: the flow ends at placement; clock tree, routing and GDS stages are not written yet" >&2
-	@false
+	signoff run signoff/murre_tfp.toml --out build/signoff/full
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -25,6 +25,20 @@ proc load_stage {odb} {
   source $kit/platform/setRC.tcl
 }
 
+# slow and fast views of cells and memories, for the clock tree and every later stage
+proc load_corners {odb} {
+  global kit
+  define_corners slow fast
+  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    read_liberty -corner $corner $kit/platform/sg13g2_stdcell_$name.lib
+    foreach lib [glob $kit/sram/lib/RM_IHPSG13_1P_*_$name.lib] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $odb
+  source $kit/platform/setRC.tcl
+}
+
 # constraints, stopping on a name that matches nothing or on any check_setup finding
 proc read_constraints {open_scan_pins} {
   set ::unmatched_constraints 0
@@ -141,5 +155,105 @@ proc write_shapes {path} {
       }
     }
   }
+  close $out
+}
+
+proc path_group {path_end} {
+  if {[$path_end is_path_delay]} {
+    return "path_delay"
+  }
+  if {[$path_end check_role] in {recovery removal}} {
+    return "asynchronous"
+  }
+  if {[$path_end is_gated_clock]} {
+    return "gated_clock"
+  }
+  return [sta::get_name [$path_end target_clk]]
+}
+
+# unit of an endpoint: the first level of its instance name, or the ports
+proc endpoint_unit {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return "ports"
+  }
+  return [lindex [split $name "./"] 0]
+}
+
+# worst and total slack by path group, then the failing endpoints by unit, at one corner or all
+proc report_slack {path min_max {scene ""}} {
+  set options [list -path_delay $min_max -endpoint_path_count 1]
+  if {$scene ne ""} {
+    lappend options -scenes $scene
+  }
+  set out [open $path w]
+  puts $out [format "%-14s %10s %12s %9s" group "WNS ns" "TNS ns" failing]
+  set groups {}
+  foreach path_end [find_timing_paths {*}$options -group_path_count 1] {
+    dict set groups [path_group $path_end] [list [$path_end slack] 0.0 0]
+  }
+  set units {}
+  foreach path_end [find_timing_paths {*}$options -group_path_count 1000000 -slack_max 0] {
+    set slack [$path_end slack]
+    set group [path_group $path_end]
+    lassign [dict get $groups $group] worst total count
+    dict set groups $group [list $worst [expr {$total + $slack}] [incr count]]
+    set unit [endpoint_unit [$path_end pin]]
+    if {![dict exists $units $unit]} {
+      dict set units $unit [list $slack [get_full_name [$path_end pin]] 0]
+    }
+    lassign [dict get $units $unit] worst endpoint count
+    if {$slack < $worst} {
+      set worst $slack
+      set endpoint [get_full_name [$path_end pin]]
+    }
+    dict set units $unit [list $worst $endpoint [incr count]]
+  }
+  dict for {group values} $groups {
+    lassign $values worst total count
+    puts $out [format "%-14s %10.3f %12.3f %9d" $group [expr {$worst * 1e9}] [expr {$total * 1e9}] $count]
+  }
+  puts $out ""
+  puts $out [format "%-18s %9s %10s  %s" unit failing "worst ns" "worst endpoint"]
+  foreach unit [lsort [dict keys $units]] {
+    lassign [dict get $units $unit] worst endpoint count
+    puts $out [format "%-18s %9d %10.3f  %s" $unit $count [expr {$worst * 1e9}] $endpoint]
+  }
+  close $out
+}
+
+# cells, their area and the utilization of the L, without fill
+proc report_area {path} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match sg13g2_fill_* [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set l_area 0.0
+  set points [[$block getDieAreaPolygon] getPoints]
+  set count [$points size]
+  for {set i 0} {$i < $count} {incr i} {
+    set a [$points get $i]
+    set b [$points get [expr {($i + 1) % $count}]]
+    set l_area [expr {$l_area + (double([$a getX]) * [$b getY] - double([$b getX]) * [$a getY]) / 2.0}]
+  }
+  set l_area [expr {abs($l_area) / $dbu / $dbu}]
+
+  set out [open $path w]
+  puts $out [format "cells placed          %d" $cells]
+  puts $out [format "cell area             %.0f um2" $cell_area]
+  puts $out [format "macro area            %.0f um2" $macro_area]
+  puts $out [format "area of the L         %.0f um2" $l_area]
+  puts $out [format "utilization of the L  %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
   close $out
 }

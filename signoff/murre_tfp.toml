@@ -34,9 +34,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage*", "u_core_reset_axi.stage*"]
+to = ["u_core_reset_axi.stage*"]
 modes = ["func"]
-reason = "core reset, asserted at once and released after two clk edges by u_core_reset, and taken at axi_aclk edges by the two-flop synchronizer u_core_reset_axi for the AXI engine"
+reason = "core reset, taken at axi_aclk edges by the two-flop synchronizer u_core_reset_axi; its output resets the AXI engine's view of the core and, through u_core_reset on clk, the core, so the core enters reset at the edge where the engine drops its readies"
 
 [[crossing]]
 scheme = "reset"

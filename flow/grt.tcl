@@ -1,0 +1,68 @@
+source [file dirname [info script]]/load.tcl
+
+load_corners $flow/4_cts.odb
+set ::clock_tree_built 1
+read_constraints 0
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# signals and clocks on Metal2 to Metal5, TopMetal1 and TopMetal2 are left to the grid and the chip
+# Metal2 gives up most of its tracks to pin access and Metal3 half, which keeps detailed routing short.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# overflow is judged below, after the congestion report is written
+# Overflow that 30 rounds of rerouting leave is a floorplan problem, and more rounds only cost time.
+set congestion $flow/reports/grt_congestion.rpt
+file delete -force $congestion
+global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
+
+set overflow_cells 0
+if {[file exists $congestion]} {
+  set report [open $congestion]
+  set overflow_cells [llength [regexp -all -inline {violation type} [read $report]]]
+  close $report
+}
+
+# antenna diodes on the global routes
+estimate_parasitics -global_routing
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $flow/reports/grt_antennas.txt
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $flow/reports/power_grid_grt_$net.rpt
+}
+
+# reports by corner, with global-route parasitics
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+    > $flow/reports/grt_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 > $flow/reports/grt_hold_$corner.txt
+  report_slack $flow/reports/grt_slack_setup_$corner.txt max $corner
+  report_slack $flow/reports/grt_slack_hold_$corner.txt min $corner
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow/reports/grt_electrical.txt
+
+report_area $flow/reports/grt_summary.txt
+set summary [open $flow/reports/grt_summary.txt a]
+puts $summary [format "overflowing gcells    %d" $overflow_cells]
+foreach corner {slow fast} {
+  puts $summary [format "setup WNS, %-4s       %.3f ns" $corner [sta::worst_slack -max -scene $corner]]
+  puts $summary [format "setup TNS, %-4s       %.3f ns" $corner [sta::total_negative_slack -max -scene $corner]]
+  puts $summary [format "hold WNS, %-4s        %.3f ns" $corner [sta::worst_slack -min -scene $corner]]
+  puts $summary [format "hold TNS, %-4s        %.3f ns" $corner [sta::total_negative_slack -min -scene $corner]]
+}
+close $summary
+puts [exec cat $flow/reports/grt_summary.txt]
+
+write_shapes $flow/5_1_grt.shapes
+if {$overflow_cells > 0} {
+  write_db $flow/5_1_grt_congested.odb
+  error "global route leaves $overflow_cells gcells over capacity, see $congestion"
+}
+write_guides $flow/5_1_grt.guide
+write_db $flow/5_1_grt.odb
