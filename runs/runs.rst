@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run of the flow that decided something, with the figures of its last
+stage. Timing is setup and hold at the slow corner, with 5% derates and the
+specification's uncertainties; before the clock tree, clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS, ns
+     - TNS, ns
+     - Hold, ns
+     - Overflow
+     - DRC
+     - Cell area, µm²
+     - Record
+   * - R01
+     - 1f5660d
+     - synthesis at widths 2, 4 and 8
+     -
+     -
+     -
+     -
+     -
+     - 623,621 / 663,021 / 746,435
+     - :doc:`r01_first_synthesis`
+   * - R02
+     - 1f5660d
+     - legal placement
+     - −5.622
+     - −1231.9
+     - +0.97
+     - not routed
+     - not run
+     - 832,167
+     - :doc:`r02_first_placement`
+   * - R03
+     - b7d7bee
+     - legal placement with timing repair
+     - +0.206
+     - 0
+     - −0.032
+     - not routed
+     - not run
+     - 882,715
+     - :doc:`r03_placement_with_repair`

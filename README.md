@@ -1,0 +1,81 @@
+# Murre-TFP
+
+Murre-TFP is the track-finding processor of a proton CT telescope readout
+chip. It takes 128-strip hit segments from the link receiver, masks dead
+strips, finds clusters, holds them for up to 64 frames in eight
+256x64 SRAMs, pairs x, u and v clusters into space points, and builds,
+matches and resolves entry and exit tracks into 64-bit records. It is one
+flat block, `murre_tfp`, on IHP SG13G2 at 117.5 MHz, with ten SRAM macros
+inside an L-shaped outline. Software reaches it over AXI4-Lite.
+
+![placed layout](runs/r03_place.png)
+
+The block is **not signed off**. The design is placed, with timing met at
+the slow corner, and the flow beyond placement is being brought up. Figures
+below come from commit FIGURES_COMMIT unless a row names another run.
+
+## Targets and results
+
+| Target | Goal | Result | Run |
+|---|---|---|---|
+| Core clock | 8.51 ns (117.5 MHz) | placed slow-corner WNS PLACED_WNS ns, TNS 0 | R03 |
+| AXI clock | 17.02 ns, clk / 2 | timed with clk as related clocks | R03 |
+| Hold at placement (ideal clocks) | 0.05 ns uncertainty | PLACED_HOLD ns | R03 |
+| Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | bench, test=workload |
+| Back-end cycles per four-proton frame | at most 48 | 44 | bench, test=workload |
+| Lost frames, sustained workload | 0 | 0 | bench, test=workload |
+| Store read, address register to operand | 3 cycles | 3 (inside the latency figure) | bench |
+| Cells, buffers and ties aside | about 31,000, ceiling 93,000 | CELLS_SYNTH | R03 |
+| Starting utilization of the L | 53% | 53.0% | R03 |
+| Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent | absent from the kit copy | kit |
+| Mutants caught | 26 of 30, 14 of 20 control | MUTANTS | CI |
+| Line and branch coverage | 90% | pass | CI |
+| Static IR drop | 3% per rail | not measured yet | |
+| Setup and hold after routing, both modes, all corners | no violation | not measured yet | |
+| DRC, LVS | clean | not run yet | |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/`), the reference model and its cases, the
+full RTL of every unit at `PAIR_WIDTH` = 4, the top-level testbench (twelve
+runs, all passing), the constraints for `func` and `shift`, and the flow
+through legal placement with scan chains stitched.
+
+Open, each listed in `signoff/pending`: clock tree and routing to GDS, the
+full sign-off run in both modes, gate-level simulation, equivalence, power
+and IR drop, DRC and LVS, and the remaining mutant survivors. The run table
+in `runs/runs.rst` has every run so far.
+
+## Using the repository
+
+Tools needed on the machine: the `signoff` command (the project's sign-off),
+OpenROAD and OpenSTA, Yosys with read_slang, Verilator, KLayout, Python 3
+with pytest, GNU make, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing
+from the kit is committed: `make kit` copies the memory library into
+`build/kit`, without the withdrawn 512x64 shape.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the model's tests, the flow through global placement with scan stitching, `signoff run --early` on that database, and the floorplan check (also on a damaged copy, which must fail) |
+| `make place` | synthesis to legal placement in `build/flow` |
+| `make flow` | the whole flow to `build/flow/6_final.gds` |
+| `make signoff` | the whole flow from a clean checkout, then the full sign-off run |
+| `make bench` | sign-off's bench check alone |
+| `python3 model/gen_cases.py` | writes the test cases into `tests/cases` |
+
+`THREADS` (1 to 8, default 4) pins the thread count of every OpenROAD step,
+so runs repeat exactly.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the top-level testbench |
+| `model/` | the Python reference model and the case generator |
+| `tests/` | generated cases, and the damaged-floorplan input |
+| `constraints/` | SDC for `func` and `shift` |
+| `flow/`, `scripts/` | the OpenROAD and Yosys stages, the kit set-up and the project's checks |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | the specification, interface, constraints, integration notes, model, testbench and review table |
+| `runs/` | the run table and a record of each run that decided something |
