@@ -68,6 +68,29 @@ for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
 }
 
+# a tap must lie on the free part of the clk tree, never behind a clock gate
+proc ungated {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
+    }
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 0
+}
+
 set memory_offset 0.7e-9
 set register_arrival [mean_arrival clk slow]
 set target [expr {$register_arrival - $memory_offset}]
@@ -82,6 +105,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$net getSigType] ne "CLOCK" && ![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  if {![ungated $inst]} {
     continue
   }
   set pin [sta::find_pin [$inst getName]/X]

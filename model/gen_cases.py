@@ -357,6 +357,213 @@ def ghost_frame(rng, config):
             return spec
 
 
+def pair_options(station_layers, config):
+    """Passing v clusters of every x-u pair of one station, as {(i, j): [(k, r)]}."""
+    xs, us, vs = ([tfp.centroid(run) for run in layer.clusters] for layer in station_layers)
+    options = {}
+    for i, x in enumerate(xs):
+        for j, u in enumerate(us):
+            for k, v in enumerate(vs):
+                r = u + v - x - config.stereo_offset
+                if abs(r) <= config.stereo_window:
+                    options.setdefault((i, j), []).append((k, r))
+    return options
+
+
+def point_choices(frame, station, config):
+    """For each point of the station with two or more passing v clusters, the chosen k and the others."""
+    result = frame.stations[station]
+    options = pair_options(frame.layers[3 * station:3 * station + 3], config)
+    found = []
+    for point in result.points:
+        passing = options[(point.i, point.j)]
+        if len(passing) > 1:
+            others = [(k, r, result.use_v[k]) for k, r in passing if k != point.k]
+            found.append((point.k, abs(point.r), result.use_v[point.k], others))
+    return found
+
+
+def straight_point(x, d, config, residual):
+    """Proton crossing every station at (x, d) with single-strip or two-strip clusters."""
+    return points_proton([(x, d)] * 4, config, None, [residual])
+
+
+def v_run(proton, station):
+    return proton.clusters[station][2]
+
+
+def choice_tie_frame(rng, config, low):
+    """A proton with a second v cluster 4 half-strips above its own, at the same use count.
+
+    Both give |r| = 2, so the lower k decides for the proton's own v cluster,
+    which is v cluster low of its layer in at least two stations.
+    """
+    while True:
+        x = rng.randint(100, 900)
+        d = rng.randint(-300, 300)
+        if (x + config.stereo_offset - 2 + d) % 2 or (x + config.stereo_offset - 2 - d) // 2 % 2:
+            continue
+        tied = straight_point(x, d, config, -2)
+        noise = []
+        for station in range(4):
+            first, last = v_run(tied, station)
+            if first != last:
+                break
+            noise.append((3 * station + 2, (last + 2, last + 2)))
+        if len(noise) < 4:
+            continue
+        try:
+            others = random_protons(rng, config, 3, residuals=[-1, 0, 1], existing=[tied])
+        except ValueError:
+            continue
+        protons = [tied] + others
+        if not fits(noise, [run for p in protons for run in p.runs()]):
+            continue
+        spec = FrameSpec(protons, noise)
+        frame = tfp.Model(config).run(spec.segments()).frames[0]
+        if not check_frame(spec, frame, config):
+            continue
+        ties = [choice for s in range(4) for choice in point_choices(frame, s, config)
+                if choice[0] == low and any(k == low + 1 and use == choice[2] and abs(r) == choice[1]
+                                            for k, r, use in choice[3])]
+        if len(ties) >= 2:
+            return spec
+
+
+def choice_use_frame(rng, config):
+    """A proton whose own v cluster has a higher k and a lower use count than a second passing one.
+
+    The second v cluster lies 4 half-strips below the proton's, and a ghost pair
+    (x of B, u of C) also passes with it, so it is used twice.
+    """
+    offset = config.stereo_offset
+    while True:
+        x = rng.randint(100, 900)
+        d = rng.randint(-300, 300)
+        if (x + offset + 2 + d) % 2 or (x + offset + 2 - d) // 2 % 2:
+            continue
+        used = straight_point(x, d, config, 2)
+        c = v_run(used, 0)[0]
+        if v_run(used, 0) != (c, c) or c < 3:
+            continue
+        a_c, b_c = rng.randint(0, 511), rng.randint(0, 511)
+        ghost_r = rng.choice((-1, 1))
+        twice_a_b = 2 * b_c + 2 * (c - 2) - offset - ghost_r
+        a_b = twice_a_b // 2
+        b_b = rng.randint(0, 511)
+        e_b, e_c = rng.randint(0, 1), rng.randint(0, 1)
+        if twice_a_b % 2 or not 0 <= a_b < 512:
+            continue
+        if not all(0 <= 255 + a - b + e < 512 for a, b, e in ((a_b, b_b, e_b), (a_c, b_c, e_c))):
+            continue
+        proton_b = strip_proton(a_b, b_b, e_b, "B")
+        proton_c = strip_proton(a_c, b_c, e_c, "C")
+        protons = [used, proton_b, proton_c]
+        noise = [(3 * station + 2, (c - 2, c - 2)) for station in range(4)]
+        runs = noise[:]
+        if not all(fits(p.runs(), runs + [r for q in protons[:n] for r in q.runs()])
+                   for n, p in enumerate(protons)):
+            continue
+        try:
+            protons += random_protons(rng, config, 1, residuals=[-1, 0, 1], existing=protons)
+        except ValueError:
+            continue
+        if not fits(noise, [run for p in protons for run in p.runs()]):
+            continue
+        spec = FrameSpec(protons, noise)
+        frame = tfp.Model(config).run(spec.segments()).frames[0]
+        if not check_frame(spec, frame, config):
+            continue
+        less = [choice for s in range(4) for choice in point_choices(frame, s, config)
+                if any(k < choice[0] and use > choice[2] for k, r, use in choice[3])]
+        if len(less) >= 4:
+            return spec
+
+
+def block_end_frame(rng, config, quarter):
+    """A proton whose x clusters cover strips 59 and 60 of a segment, with strip 56 also hit.
+
+    Block 14 of the segment then reads 1001 with the next strip set. Its top
+    strip continues into the next block and must not end a one-strip cluster,
+    which would pass the stereo test with r = 0 and replace the proton's own
+    x cluster (r = -1) as its point.
+    """
+    base = tfp.QUARTER * quarter
+    x = 2 * (base + 59) + 1
+    while True:
+        d = rng.randrange(-301, 300, 2)
+        edge = straight_point(x, d, config, -1)
+        if any(edge.clusters[s][0] != (base + 59, base + 60) for s in range(4)):
+            continue
+        noise = [(3 * station, (base + 56, base + 56)) for station in range(4)]
+        try:
+            others = random_protons(rng, config, 3, residuals=[-1, 0, 1], existing=[edge])
+        except ValueError:
+            continue
+        protons = [edge] + others
+        if not fits(noise, [run for p in protons for run in p.runs()]):
+            continue
+        spec = FrameSpec(protons, noise)
+        frame = tfp.Model(config).run(spec.segments()).frames[0]
+        if frame.point_overflows or not check_frame(spec, frame, config):
+            continue
+        return spec
+
+
+def match_candidates(frame, config):
+    """Every entry-exit match of a frame as (score, 4e + f), before resolution."""
+    points = [station.points for station in frame.stations]
+    entry = tfp.build_tracks(points[0], points[1], config)
+    exits = tfp.build_tracks(points[2], points[3], config)
+    found = []
+    for e, te in enumerate(entry):
+        p1 = points[1][te.b]
+        for f, tf in enumerate(exits):
+            p2 = points[2][tf.a]
+            quantities = (p2.x - (p1.x + config.proj_gain * te.tx),
+                          p2.d - (p1.d + config.proj_gain * te.ty),
+                          tf.tx - te.tx, tf.ty - te.ty)
+            gates = (config.gate_pos, config.gate_pos, config.gate_scat, config.gate_scat)
+            if all(abs(q) <= g for q, g in zip(quantities, gates)):
+                found.append((sum(abs(q) for q in quantities), 4 * e + f))
+    return sorted(found)
+
+
+def near_match_frame(rng, config):
+    """Entry track 0 meets exit track 2 and a lower exit track at scores that tie or differ by one.
+
+    A second proton passes close beside the first in every station, so the
+    first entry track also meets the second's exit track. The lower score,
+    then the lower index, must win, with the higher score having bit 1 set.
+    """
+    while True:
+        first = random_points(rng, config, angle=3, kink=2)
+        shift = [(rng.randint(-14, 14), rng.randint(-14, 14))]
+        for _ in range(3):
+            dx, dd = shift[-1]
+            shift.append((dx + rng.randint(-3, 3), dd + rng.randint(-3, 3)))
+        second = [(x + dx, d + dd) for (x, d), (dx, dd) in zip(first, shift)]
+        if not in_range(second):
+            continue
+        try:
+            pair = [points_proton(first, config, rng), points_proton(second, config, rng)]
+        except ValueError:
+            continue
+        if not fits(pair[1].runs(), list(pair[0].runs())):
+            continue
+        protons = pair + random_protons(rng, config, 2, existing=pair)
+        spec = FrameSpec(protons)
+        frame = tfp.Model(config).run(spec.segments()).frames[0]
+        if not check_frame(spec, frame, config):
+            continue
+        matches = match_candidates(frame, config)
+        if len(matches) < 2:
+            continue
+        (low_score, low_index), (high_score, high_index) = matches[:2]
+        if low_index in (0, 1) and high_index == 2 and high_score - low_score <= 1 and high_score & 2:
+            return spec
+
+
 def ghost_case():
     rng = random.Random(202)
     config = tfp.Config()
@@ -364,6 +571,10 @@ def ghost_case():
                          strip_proton(300, 250, 0, "C"), strip_proton(450, 480, 0, "D")])]
     while len(frames) < 12:
         frames.append(ghost_frame(rng, config))
+    frames += [choice_tie_frame(rng, config, low) for low in range(4)]
+    frames += [choice_use_frame(rng, config), choice_use_frame(rng, config)]
+    frames += [block_end_frame(rng, config, quarter) for quarter in (1, 2)]
+    frames += [near_match_frame(rng, config) for _ in range(2)]
     return Case("ghost", [], frames)
 
 

@@ -12,23 +12,23 @@ inside an L-shaped outline. Software reaches it over AXI4-Lite.
 
 The block is **not signed off**. The design is placed, with timing met at
 the slow corner, and the flow beyond placement is being brought up. Figures
-below come from commit FIGURES_COMMIT unless a row names another run.
+below come from commit b7d7bee unless a row names another run.
 
 ## Targets and results
 
 | Target | Goal | Result | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | placed slow-corner WNS PLACED_WNS ns, TNS 0 | R03 |
+| Core clock | 8.51 ns (117.5 MHz) | placed slow-corner WNS +0.206 ns, TNS 0 | R03 |
 | AXI clock | 17.02 ns, clk / 2 | timed with clk as related clocks | R03 |
-| Hold at placement (ideal clocks) | 0.05 ns uncertainty | PLACED_HOLD ns | R03 |
+| Hold at placement (ideal clocks) | 0.05 ns uncertainty | −0.032 ns | R03 |
 | Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | bench, test=workload |
 | Back-end cycles per four-proton frame | at most 48 | 44 | bench, test=workload |
 | Lost frames, sustained workload | 0 | 0 | bench, test=workload |
 | Store read, address register to operand | 3 cycles | 3 (inside the latency figure) | bench |
-| Cells, buffers and ties aside | about 31,000, ceiling 93,000 | CELLS_SYNTH | R03 |
+| Cells, buffers and ties aside | about 31,000, ceiling 93,000 | 53,255 | R03 |
 | Starting utilization of the L | 53% | 53.0% | R03 |
 | Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent | absent from the kit copy | kit |
-| Mutants caught | 26 of 30, 14 of 20 control | MUTANTS | CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 24 of 30 (short of the bar), control set passes | CI |
 | Line and branch coverage | 90% | pass | CI |
 | Static IR drop | 3% per rail | not measured yet | |
 | Setup and hold after routing, both modes, all corners | no violation | not measured yet | |
