@@ -33,7 +33,7 @@ define stage
 	  echo "$(2) $$(( $$(date +%s) - start )) s, THREADS=$(THREADS)" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: flow kit synth floorplan global_place place cts global_route detailed_route final gds bench early signoff \
+.PHONY: ci flow kit synth floorplan global_place scan_stitch place cts global_route detailed_route final gds bench early signoff \
   clean-flow FORCE
 
 flow: gds
@@ -42,6 +42,7 @@ kit: $(KIT)/manifest.txt
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 global_place: $(FLOW)/3_1_global_place.odb
+scan_stitch: $(FLOW)/3_2_scan_stitch.odb
 place: $(FLOW)/3_place.odb
 cts: $(FLOW)/4_cts.odb
 global_route: $(FLOW)/5_1_grt.odb
@@ -166,6 +167,10 @@ early: $(FLOW)/3_place.odb
 # every stage to GDS, then the whole sign-off run; hours, so outside CI
 signoff: flow
 	signoff run signoff/murre_tfp.toml --out build/signoff/full
+
+# the test command of CI: function checks, model tests, flow through global placement and its checks
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
 clean-flow:
 	rm -rf $(FLOW)

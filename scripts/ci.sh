@@ -1,0 +1,46 @@
+#!/bin/bash
+# the project's test command: function checks, model tests, flow through global placement and its checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+OUT=build/ci
+mkdir -p $OUT
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > $OUT/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (log $OUT/$name.log)"
+  fi
+  tail -n 15 $OUT/$name.log
+}
+
+# the floorplan check must fail on a database with planted faults, naming each of them
+damaged_fails() {
+  openroad -python -no_splash scripts/check_floorplan.py build/flow/2_1_floorplan.odb $OUT/damaged.odb > $OUT/damaged.txt 2>&1
+  local status=$?
+  cat $OUT/damaged.txt
+  [ $status -eq 1 ] &&
+    grep -q "FAIL  bank 2.1 orientation" $OUT/damaged.txt &&
+    grep -q "FAIL  station 2 to 3 channel" $OUT/damaged.txt &&
+    grep -q "FAIL  pins on the top edge" $OUT/damaged.txt
+}
+
+step lock_design_bench_mutants signoff run signoff/murre_tfp.toml --only lock,design,bench,mutants --out $OUT/function
+step model /usr/bin/python3 -m pytest -q model
+step flow_to_global_place make scan_stitch THREADS=$THREADS
+step early signoff run signoff/murre_tfp.toml --early build/flow/3_2_scan_stitch.odb --out $OUT/early
+step floorplan_check openroad -python -no_splash scripts/check_floorplan.py build/flow/2_1_floorplan.odb build/flow/3_2_scan_stitch.odb
+step damage_floorplan openroad -python -no_splash tests/damage_floorplan.py build/flow/3_2_scan_stitch.odb $OUT/damaged.odb
+step damaged_floorplan_fails damaged_fails
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
