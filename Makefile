@@ -168,7 +168,7 @@ early: $(FLOW)/3_place.odb
 signoff: flow
 	signoff run signoff/murre_tfp.toml --out build/signoff/full
 
-# the test command of CI: function checks, model tests, flow through global placement and its checks
+# the test command of CI: function checks, model tests, flow through placement and its checks
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# the project's test command: function checks, model tests, flow through global placement and its checks
+# the project's test command: function checks, model tests, flow through legal placement and its checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -36,10 +36,10 @@ damaged_fails() {
 
 step lock_design_bench_mutants signoff run signoff/murre_tfp.toml --only lock,design,bench,mutants --out $OUT/function
 step model /usr/bin/python3 -m pytest -q model
-step flow_to_global_place make scan_stitch THREADS=$THREADS
-step early signoff run signoff/murre_tfp.toml --early build/flow/3_2_scan_stitch.odb --out $OUT/early
-step floorplan_check openroad -python -no_splash scripts/check_floorplan.py build/flow/2_1_floorplan.odb build/flow/3_2_scan_stitch.odb
-step damage_floorplan openroad -python -no_splash tests/damage_floorplan.py build/flow/3_2_scan_stitch.odb $OUT/damaged.odb
+step flow_to_placement make place THREADS=$THREADS
+step early signoff run signoff/murre_tfp.toml --early build/flow/3_place.odb --out $OUT/early
+step floorplan_check openroad -python -no_splash scripts/check_floorplan.py build/flow/2_1_floorplan.odb build/flow/3_place.odb
+step damage_floorplan openroad -python -no_splash tests/damage_floorplan.py build/flow/3_place.odb $OUT/damaged.odb
 step damaged_floorplan_fails damaged_fails
 
 echo "$passed passed, $failed failed"

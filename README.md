@@ -56,7 +56,7 @@ from the kit is committed: `make kit` copies the memory library into
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the model's tests, the flow through global placement with scan stitching, `signoff run --early` on that database, and the floorplan check (also on a damaged copy, which must fail) |
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the model's tests, the flow through legal placement (global placement, scan stitching, timing repair), `signoff run --early` on the placed database, and the floorplan check (also on a damaged copy, which must fail) |
 | `make place` | synthesis to legal placement in `build/flow` |
 | `make flow` | the whole flow to `build/flow/6_final.gds` |
 | `make signoff` | the whole flow from a clean checkout, then the full sign-off run |
