@@ -76,6 +76,7 @@ synchronizers, and the clock gates pass the clock while ``scan_en`` is 1.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database: GDS, LEF
-(with the L outline and the pins), Liberty at the slow, typical and fast
-corners, the gate-level netlist, SPEF and the SDC of each mode.
+The hand-off views are the GDS, a LEF abstract with the L outline and the
+pins, Liberty at the slow, typical and fast corners, the gate-level netlist,
+SPEF and the SDC of each mode, all written from the routed database. The
+flow stage that writes them is not written yet, so no view is delivered.

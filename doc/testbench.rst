@@ -147,7 +147,15 @@ Each run is selected by ``+test=NAME`` and ``+seed=N``. The gaps in
      - DR-1, DR-9
    * - ghost
      - ``+test=ghost +seed=2``
-     - ghost triples that also pass the stereo test, gaps 10%, stalls 20%
+     - ghost triples that also pass the stereo test, gaps 10%, stalls 20%;
+       a proton with a second passing v cluster 4 half-strips above its own
+       at the same use count and \|r\| = 2, as v clusters 0 and 1, 1 and 2,
+       2 and 3, and 3 and 4 of its layer; a proton whose own v cluster has
+       the higher *k* and the lower use count, the other being also used by
+       a ghost pair; x clusters on strips 59 and 60 of a segment with strip
+       56 hit, so that the top strip of that 4-strip block continues into
+       the next one; entry track 0 meeting exit tracks 0 and 2 at scores 10
+       and 11
      - DR-2
    * - gates
      - ``+test=gates +seed=3``

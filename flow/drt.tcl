@@ -13,7 +13,7 @@ detailed_route -output_drc $drc_report \
 
 # a round of diodes where the routed wires still break the antenna rules
 if {[check_antennas -report_file $flow/reports/drt_antennas_first.txt] > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route -output_drc $drc_report \
     -output_maze $flow/drt_maze.log -verbose 1
 }

@@ -26,11 +26,13 @@ if {[file exists $congestion]} {
   close $report
 }
 
-# antenna diodes on the global routes
-estimate_parasitics -global_routing
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-check_placement -verbose
-check_antennas -report_file $flow/reports/grt_antennas.txt
+# antenna diodes on the global routes, once they fit
+if {$overflow_cells == 0} {
+  estimate_parasitics -global_routing
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  check_placement -verbose
+  check_antennas -report_file $flow/reports/grt_antennas.txt
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $flow/reports/power_grid_grt_$net.rpt

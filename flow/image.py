@@ -14,6 +14,7 @@ if shapes_path.endswith(".gds"):
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
     view.load_layout(shapes_path, False)
     view.load_layer_props(os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "sg13g2.lyp"))
     view.max_hier_levels = 1

@@ -180,7 +180,7 @@ proc endpoint_unit {pin} {
   return [lindex [split $name "./"] 0]
 }
 
-# worst and total slack by path group, then the failing endpoints by unit, at one corner or all
+# worst and total slack by path group, then the worst endpoint of each unit among those within 1 ns
 proc report_slack {path min_max {scene ""}} {
   set options [list -path_delay $min_max -endpoint_path_count 1]
   if {$scene ne ""} {
@@ -193,31 +193,34 @@ proc report_slack {path min_max {scene ""}} {
     dict set groups [path_group $path_end] [list [$path_end slack] 0.0 0]
   }
   set units {}
-  foreach path_end [find_timing_paths {*}$options -group_path_count 1000000 -slack_max 0] {
+  foreach path_end [find_timing_paths {*}$options -group_path_count 1000000 -slack_max 1.0] {
     set slack [$path_end slack]
+    set failing [expr {$slack < 0.0}]
     set group [path_group $path_end]
     lassign [dict get $groups $group] worst total count
-    dict set groups $group [list $worst [expr {$total + $slack}] [incr count]]
+    if {$failing} {
+      dict set groups $group [list $worst [expr {$total + $slack}] [incr count]]
+    }
     set unit [endpoint_unit [$path_end pin]]
     if {![dict exists $units $unit]} {
-      dict set units $unit [list $slack [get_full_name [$path_end pin]] 0]
+      dict set units $unit [list $slack [get_full_name [$path_end pin]] 0 0]
     }
-    lassign [dict get $units $unit] worst endpoint count
+    lassign [dict get $units $unit] worst endpoint count near
     if {$slack < $worst} {
       set worst $slack
       set endpoint [get_full_name [$path_end pin]]
     }
-    dict set units $unit [list $worst $endpoint [incr count]]
+    dict set units $unit [list $worst $endpoint [expr {$count + $failing}] [incr near]]
   }
   dict for {group values} $groups {
     lassign $values worst total count
     puts $out [format "%-14s %10.3f %12.3f %9d" $group [expr {$worst * 1e9}] [expr {$total * 1e9}] $count]
   }
   puts $out ""
-  puts $out [format "%-18s %9s %10s  %s" unit failing "worst ns" "worst endpoint"]
+  puts $out [format "%-18s %9s %9s %10s  %s" unit failing "< 1 ns" "worst ns" "worst endpoint"]
   foreach unit [lsort [dict keys $units]] {
-    lassign [dict get $units $unit] worst endpoint count
-    puts $out [format "%-18s %9d %10.3f  %s" $unit $count [expr {$worst * 1e9}] $endpoint]
+    lassign [dict get $units $unit] worst endpoint count near
+    puts $out [format "%-18s %9d %9d %10.3f  %s" $unit $count $near [expr {$worst * 1e9}] $endpoint]
   }
   close $out
 }

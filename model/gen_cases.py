@@ -529,38 +529,47 @@ def match_candidates(frame, config):
     return sorted(found)
 
 
-def near_match_frame(rng, config):
-    """Entry track 0 meets exit track 2 and a lower exit track at scores that tie or differ by one.
+def near_tie(matches, low_index, high_index):
+    """The first match has index low_index, and high_index follows at a score equal or one
+    higher with bit 1 set, so that a score two lower would put it first."""
+    if not matches or matches[0][1] != low_index:
+        return False
+    low_score = matches[0][0]
+    for score, index in matches:
+        if index == high_index and score - low_score in (0, 1) and score & 2:
+            return all((score - 2, index) < other for other in matches if other[1] != index)
+    return False
 
-    A second proton passes close beside the first in every station, so the
-    first entry track also meets the second's exit track. The lower score,
-    then the lower index, must win, with the higher score having bit 1 set.
+
+def near_match_frame(rng, config):
+    """Entry track 0 meets exit track 2 at a score one above its own match with exit track 0.
+
+    Proton B passes 5 strips beside proton A, so A's entry track (0, score 0)
+    also meets B's exit track (2, score 1) at 11 against its own 10. Proton C's
+    exit track scores 0, and every other match scores 12 or more.
     """
+    gain = config.proj_gain
     while True:
-        first = random_points(rng, config, angle=3, kink=2)
-        shift = [(rng.randint(-14, 14), rng.randint(-14, 14))]
-        for _ in range(3):
-            dx, dd = shift[-1]
-            shift.append((dx + rng.randint(-3, 3), dd + rng.randint(-3, 3)))
-        second = [(x + dx, d + dd) for (x, d), (dx, dd) in zip(first, shift)]
-        if not in_range(second):
+        x, d = rng.randint(100, 900), rng.randint(-300, 300)
+        first = trajectory(x, d, 0, 0, 0, 0, -5, 5, gain)
+        second = [(x + 10, d), (x + 10, d), (x + 5, d + 5), (x + 6, d + 5)]
+        third = trajectory(rng.randint(40, 980), rng.randint(-400, 400), 3, 0, 0, 0, 6, 6, gain)
+        fourth = trajectory(rng.randint(40, 980), rng.randint(-400, 400), 2, 2, 2, 2, 6, 6, gain)
+        tracks = [first, second, third, fourth]
+        if not all(in_range(points) for points in tracks):
+            continue
+        if not separated(third, [first, second]) or not separated(fourth, [first, second, third]):
             continue
         try:
-            pair = [points_proton(first, config, rng), points_proton(second, config, rng)]
+            protons = [points_proton(points, config) for points in tracks]
         except ValueError:
             continue
-        if not fits(pair[1].runs(), list(pair[0].runs())):
+        if not all(fits(p.runs(), [r for q in protons[:n] for r in q.runs()])
+                   for n, p in enumerate(protons)):
             continue
-        protons = pair + random_protons(rng, config, 2, existing=pair)
         spec = FrameSpec(protons)
         frame = tfp.Model(config).run(spec.segments()).frames[0]
-        if not check_frame(spec, frame, config):
-            continue
-        matches = match_candidates(frame, config)
-        if len(matches) < 2:
-            continue
-        (low_score, low_index), (high_score, high_index) = matches[:2]
-        if low_index in (0, 1) and high_index == 2 and high_score - low_score <= 1 and high_score & 2:
+        if check_frame(spec, frame, config) and near_tie(match_candidates(frame, config), 0, 2):
             return spec
 
 
