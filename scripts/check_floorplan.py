@@ -4,6 +4,7 @@ Run with openroad -python: check_floorplan.py FLOORPLAN.odb PLACED.odb
 """
 
 import glob
+import os
 import re
 import sys
 
@@ -284,4 +285,7 @@ for net in block.getNets():
 check("signal wires on Metal1 to Metal5", wired <= set(SIGNAL_LAYERS), ", ".join(sorted(wired)) or "not routed yet")
 
 print(f"{len(failures)} failed")
-sys.exit(1 if failures else 0)
+
+# openroad's Python treats SystemExit as an error, so leave directly
+sys.stdout.flush()
+os._exit(1 if failures else 0)
