@@ -28,8 +28,8 @@ below come from commit b7d7bee unless a row names another run.
 | Cells, buffers and ties aside | about 31,000, ceiling 93,000 | 53,255 | R03 |
 | Starting utilization of the L | 53% | 53.0% | R03 |
 | Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent | absent from the kit copy | kit |
-| Mutants caught | 26 of 30, 14 of 20 control | 24 of 30 (short of the bar), control set passes | CI |
-| Line and branch coverage | 90% | pass | CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 control | CI run at ce35062 |
+| Line and branch coverage | 90% | pass (not yet part of CI) | signoff --only coverage at 88e1032 |
 | Static IR drop | 3% per rail | not measured yet | |
 | Setup and hold after routing, both modes, all corners | no violation | not measured yet | |
 | DRC, LVS | clean | not run yet | |
@@ -43,7 +43,8 @@ through legal placement with scan chains stitched.
 
 Open, each listed in `signoff/pending`: clock tree and routing to GDS, the
 full sign-off run in both modes, gate-level simulation, equivalence, power
-and IR drop, DRC and LVS, and the remaining mutant survivors. The run table
+and IR drop, DRC and LVS, and line and branch coverage in CI (from RTL
+freeze on). The run table
 in `runs/runs.rst` has every run so far.
 
 ## Using the repository
