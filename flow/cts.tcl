@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 }
 
 # both trees, clusters and buffers within the fanout limit of 8
-# No non-default rule on the trunks, since repair after the tree stops on them (ODB-0445).
+# No non-default rule on the trunks, since repair after the tree can stop on them (ODB-0445).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   -repair_clock_nets -apply_ndr none

@@ -5,6 +5,25 @@ set ::clock_tree_built 1
 read_constraints 0
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# routing blockages over the notch on every layer, since the router works on the bounding box of the L
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set notch_x [$die xMax]
+set notch_y [$die yMax]
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  if {[$point getX] > 0 && [$point getX] < $notch_x} {
+    set notch_x [$point getX]
+  }
+  if {[$point getY] > 0 && [$point getY] < $notch_y} {
+    set notch_y [$point getY]
+  }
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $notch_x 0 [$die xMax] $notch_y
+}
+
 # signals and clocks on Metal2 to Metal5, TopMetal1 and TopMetal2 are left to the grid and the chip
 # Metal2 gives up most of its tracks to pin access and Metal3 half, which keeps detailed routing short.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
