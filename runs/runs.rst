@@ -48,3 +48,23 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - not run
      - 882,715
      - :doc:`r03_placement_with_repair`
+   * - R04
+     - e7640c4
+     - clock trees, both corners repaired
+     - +0.040 (fast +2.740)
+     - 0
+     - +0.048 (fast +0.044)
+     - not routed
+     - not run
+     - 943,287
+     - :doc:`r04_clock_trees`
+   * - R05
+     - e7640c4
+     - global route, failed
+     - −7.97 (detoured)
+     - −2,356
+     - −0.81
+     - 17,171
+     - not run
+     - 943,287
+     - :doc:`r05_global_route`
