@@ -8,11 +8,13 @@ matches and resolves entry and exit tracks into 64-bit records. It is one
 flat block, `murre_tfp`, on IHP SG13G2 at 117.5 MHz, with ten SRAM macros
 inside an L-shaped outline. Software reaches it over AXI4-Lite.
 
-![placed layout](runs/r03_place.png)
+![layout after the clock trees](runs/r04_cts.png)
 
-The block is **not signed off**. The design is placed, with timing met at
-the slow corner, and the flow beyond placement is being brought up. Figures
-below come from commit b7d7bee unless a row names another run.
+The block is **not signed off**. It is placed with timing met at the slow
+corner and has both clock trees built with setup and hold met at the slow
+and fast corners, but global routing does not converge yet (run R05), so
+there is no routed database, GDS or sign-off run. Figures below come from
+commit b7d7bee (placement) and e7640c4 (clock trees), as each row names.
 
 ## Targets and results
 
@@ -20,7 +22,10 @@ below come from commit b7d7bee unless a row names another run.
 |---|---|---|---|
 | Core clock | 8.51 ns (117.5 MHz) | placed slow-corner WNS +0.206 ns, TNS 0 | R03 |
 | AXI clock | 17.02 ns, clk / 2 | timed with clk as related clocks | R03 |
-| Hold at placement (ideal clocks) | 0.05 ns uncertainty | −0.032 ns | R03 |
+| Setup and hold after the clock trees, slow and fast | no violation | setup +0.040 / +2.740 ns, hold +0.048 / +0.044 ns (flow estimate) | R04 |
+| Clock trees balanced at the registers | within 100 ps | 20 ps slow, 96 ps fast | R04 |
+| SRAM clock ahead of its registers | 0.5 to 1 ns | 0.68 to 0.86 ns slow | R04 |
+| Global route overflow | 0 | 17,171 | R05 |
 | Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | bench, test=workload |
 | Back-end cycles per four-proton frame | at most 48 | 44 | bench, test=workload |
 | Lost frames, sustained workload | 0 | 0 | bench, test=workload |
@@ -38,14 +43,18 @@ below come from commit b7d7bee unless a row names another run.
 
 Closed: the specification (`doc/`), the reference model and its cases, the
 full RTL of every unit at `PAIR_WIDTH` = 4, the top-level testbench (twelve
-runs, all passing), the constraints for `func` and `shift`, and the flow
-through legal placement with scan chains stitched.
+runs, all passing, mutants over the bar), the constraints for `func` and
+`shift`, and the flow through legal placement, scan stitching and both clock
+trees.
 
-Open, each listed in `signoff/pending`: clock tree and routing to GDS, the
-full sign-off run in both modes, gate-level simulation, equivalence, power
-and IR drop, DRC and LVS, and line and branch coverage in CI (from RTL
-freeze on). The run table
-in `runs/runs.rst` has every run so far.
+Open: global routing, which overflows where signals must cross the SRAMs
+vertically (R05 gives the cause and the floorplan changes that follow), and
+everything after it: detailed routing, GDS, the hand-off views, the full
+sign-off run in both modes, gate-level simulation, equivalence, power and IR
+drop, DRC and LVS, and the project's own scripts for scan flush, four-state
+reset, the withdrawn-SRAM search and the clock targets. Each is a row in
+`signoff/pending`. Coverage passed when last run but joins CI only at RTL
+freeze. The run table in `runs/runs.rst` has every run so far.
 
 ## Using the repository
 
