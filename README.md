@@ -33,7 +33,7 @@ commit b7d7bee (placement) and e7640c4 (clock trees), as each row names.
 | Cells, buffers and ties aside | about 31,000, ceiling 93,000 | 53,255 | R03 |
 | Starting utilization of the L | 53% | 53.0% | R03 |
 | Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent | absent from the kit copy | kit |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 control | CI run at ce35062 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 control | CI test command at f6c9f1e |
 | Line and branch coverage | 90% | pass (not yet part of CI) | signoff --only coverage at 88e1032 |
 | Static IR drop | 3% per rail | not measured yet | |
 | Setup and hold after routing, both modes, all corners | no violation | not measured yet | |
