@@ -26,13 +26,13 @@ commit b7d7bee (placement) and e7640c4 (clock trees), as each row names.
 | Clock trees balanced at the registers | within 100 ps | 20 ps slow, 96 ps fast | R04 |
 | SRAM clock ahead of its registers | 0.5 to 1 ns | 0.68 to 0.86 ns slow | R04 |
 | Global route overflow | 0 | 17,171 | R05 |
-| Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | bench, test=workload |
-| Back-end cycles per four-proton frame | at most 48 | 44 | bench, test=workload |
-| Lost frames, sustained workload | 0 | 0 | bench, test=workload |
-| Store read, address register to operand | 3 cycles | 3 (inside the latency figure) | bench |
+| Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | bench at f6c9f1e, test=workload |
+| Back-end cycles per four-proton frame | at most 48 | 44 | bench at f6c9f1e, test=workload |
+| Lost frames, sustained workload | 0 | 0 | bench at f6c9f1e, test=workload |
+| Store read, address register to operand | 3 cycles | seen only through the latency's 2P term at the ports; the store and matcher unit bench measured 3 on every read | bench at f6c9f1e |
 | Cells, buffers and ties aside | about 31,000, ceiling 93,000 | 53,255 | R03 |
-| Starting utilization of the L | 53% | 53.0% | R03 |
-| Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent | absent from the kit copy | kit |
+| Starting utilization of the L | 53% | 52.9% | R03 |
+| Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent in the final netlist and GDS | absent from the kit copy, so it cannot be instantiated; the search of the final netlist and GDS is not written yet | `make kit` |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 control | CI test command at f6c9f1e |
 | Line and branch coverage | 90% | pass (not yet part of CI) | signoff --only coverage at 88e1032 |
 | Static IR drop | 3% per rail | not measured yet | |
