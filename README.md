@@ -29,7 +29,7 @@ commit b7d7bee (placement) and e7640c4 (clock trees), as each row names.
 | Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | bench at f6c9f1e, test=workload |
 | Back-end cycles per four-proton frame | at most 48 | 44 | bench at f6c9f1e, test=workload |
 | Lost frames, sustained workload | 0 | 0 | bench at f6c9f1e, test=workload |
-| Store read, address register to operand | 3 cycles | seen only through the latency's 2P term at the ports; the store and matcher unit bench measured 3 on every read | bench at f6c9f1e |
+| Store read, address register to operand | 3 cycles | seen only through the latency's 2P term at the ports; a scratch unit bench of store and matcher, not kept, measured 3 on every read | bench at f6c9f1e |
 | Cells, buffers and ties aside | about 31,000, ceiling 93,000 | 53,255 | R03 |
 | Starting utilization of the L | 53% | 52.9% | R03 |
 | Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent in the final netlist and GDS | absent from the kit copy, so it cannot be instantiated; the search of the final netlist and GDS is not written yet | `make kit` |
