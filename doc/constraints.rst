@@ -119,7 +119,7 @@ A budget is the time that the logic outside the block takes, counted from the
 mean arrival of the clock at the block's registers. Before the clock tree is
 built the clocks are ideal and the delays are set against the clock alone
 (``-clock clk``). Once the tree exists, ``at_mean_arrival`` from the sign-off
-helper finds, for each clock, the register whose clock pin lies nearest to the
+command's SDC library finds, for each clock, the register whose clock pin lies nearest to the
 mean latency of all that clock's registers at every corner, and the delays are
 set with that pin as ``-reference_pin``. The outside then launches and
 captures at the same insertion delay as the block's own registers, so the

@@ -1150,7 +1150,7 @@ module murre_tfp_tb;
     if (trk_valid !== 1'b0) mismatch($sformatf("%s: trk_valid is still 1", what));
   endtask
 
-  // reset helpers; an edge here is 1 ns past a clk edge, phase 0 at an axi_aclk rise, phase 1 between
+  // reset tasks; an edge here is 1 ns past a clk edge, phase 0 at an axi_aclk rise, phase 1 between
   task automatic to_phase(input int phase);
     @(posedge axi_aclk);
     if (phase == 1) @(posedge clk);
