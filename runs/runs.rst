@@ -68,3 +68,13 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - not run
      - 943,287
      - :doc:`r05_global_route`
+   * - R06
+     - f6c9f1e with four flow scripts changed, not kept
+     - global route, failed
+     - −5.30 (detoured)
+     - −409
+     - −1.005
+     - 27,604
+     - not run
+     -
+     - :doc:`r06_fenced_channels`
