@@ -48,7 +48,9 @@ runs, all passing, mutants over the bar), the constraints for `func` and
 trees.
 
 Open: global routing, which overflows where signals must cross the SRAMs
-vertically (R05 gives the cause and the floorplan changes that follow), and
+vertically (R05 gives the cause; a first floorplan trial, R06, made it
+worse and showed that the banks' tie cells and the shared row-write bus
+must be kept at the channels), and
 everything after it: detailed routing, GDS, the hand-off views, the full
 sign-off run in both modes, gate-level simulation, equivalence, power and IR
 drop, DRC and LVS, and the project's own scripts for scan flush, four-state
