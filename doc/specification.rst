@@ -302,6 +302,20 @@ are registered. The matcher and store control sit in the middle, where the
 channel mouths meet, the finder by the notch's inner corner, and the track
 builder and output at the upper right under the track pins.
 
+A net that joins a channel to the rest of the block must leave through a
+mouth, because nothing can cross a bank vertically, and the placer does not
+see that. The flow therefore places every cell on a memory pin before global
+placement. A tie cell stands at each tied pin and each read-data register at
+its data pin, since the data outputs are rated for 64 fF, about 300 µm of
+wire. One buffer in the mouth serves every net that enters or leaves the
+channel: the write data, address and controls on the way in, and the output
+of each read-data register on the way out. The mask data passes a buffer at
+its pin and a second one in the mouth. Station 3's mouth is its left end,
+toward the matcher, and the mask channel's mouth is its left end. Soft
+blockages keep other logic out of the channels and out of the row band right
+of the mask channel's mouth, and the hit pins on the notch's top edge stand
+below that mouth, where the mask data meets the registered hit data.
+
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 

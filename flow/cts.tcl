@@ -152,7 +152,7 @@ set ::clock_tree_built 1
 read_constraints 0
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -hold -skip_buffer_removal -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
 
 # hold delay cells on the memory inputs can miss the memories' slew limit
 repair_design

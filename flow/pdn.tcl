@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
 
-load_stage $flow/2_4_scan.odb
+load_stage $flow/2_5_channels.odb
 
 # supplies, the array supply joins VDD
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

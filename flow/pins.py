@@ -120,16 +120,17 @@ up_left = data[: len(data) // 2] + controls[: len(controls) // 2]
 along_top = controls[len(controls) // 2:] + data[len(data) // 2:]
 for bterm, y in zip(up_left, spread(len(up_left), CORNER_CLEARANCE, notch_y - CORNER_CLEARANCE, HORIZONTAL_PITCH)):
     add_pin(bterm, "Metal3", notch_x, y, True, -1)
-for bterm, x in zip(along_top, spread(len(along_top), notch_x + CORNER_CLEARANCE, width - CORNER_CLEARANCE,
-                                      VERTICAL_PITCH)):
+# The top-edge pins stop short of the mask pair's halo, so that their registers sit below the
+# mask channel's left mouth, where the mask read data comes out.
+mouth_x = min(b.xMin() / dbu for b in macros if b.xMin() / dbu > notch_x) - HALO
+for bterm, x in zip(along_top, spread(len(along_top), notch_x + CORNER_CLEARANCE, mouth_x, VERTICAL_PITCH)):
     add_pin(bterm, "Metal4", x, notch_y, False, 1)
 
 with open(f"{flow}/reports/pins.txt", "w") as report:
     report.write(f"left edge   {len(ports['left']):4} pins, y {left_span[0]:.1f} to {left_span[1]:.1f} um\n")
     report.write(f"top edge    {len(ports['top']):4} pins, x {top_span[0]:.1f} to {top_span[1]:.1f} um\n")
     report.write(f"notch left  {len(up_left):4} pins, y {CORNER_CLEARANCE:.1f} to {notch_y - CORNER_CLEARANCE:.1f} um\n")
-    report.write(f"notch top   {len(along_top):4} pins, x {notch_x + CORNER_CLEARANCE:.1f} to "
-                 f"{width - CORNER_CLEARANCE:.1f} um\n")
+    report.write(f"notch top   {len(along_top):4} pins, x {notch_x + CORNER_CLEARANCE:.1f} to {mouth_x:.1f} um\n")
 print(open(f"{flow}/reports/pins.txt").read())
 
 design.writeDb(f"{flow}/2_3_pins.odb")

@@ -2,6 +2,12 @@ source [file dirname [info script]]/load.tcl
 
 load_stage $flow/3_2_scan_stitch.odb
 
+# channel cells free again for repair and legalization
+set block [ord::get_db_block]
+foreach name [split [string trim [exec cat $flow/reports/channel_cells.txt]] \n] {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
 read_constraints 0
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -13,7 +19,7 @@ detailed_placement
 # setup repair with ideal clocks
 # The margin covers part of what the tree's skew and global-route parasitics take back later.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin 0.2 -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -75,14 +75,53 @@ shares = {clock: max(1, round(CHAINS * len(flops) / total)) for clock, flops in 
 largest = max(shares, key=shares.get)
 shares[largest] += CHAINS - sum(shares.values())
 
+# Flops in a memory channel count as standing at its mouth, and a chain runs through them in
+# along the lower bank and back along the upper one, so that it never crosses a bank.
+dbu = block.getDbUnitsPerMicron()
+channels = []
+for line in open(f"{flow}/reports/channel_boxes.txt"):
+    group, *values = line.split()
+    channels.append((group, *(round(float(value) * dbu) for value in values)))
+
+
+def channel_of(inst):
+    x, y = inst.getLocation()
+    for channel in channels:
+        if channel[1] <= x < channel[3] and channel[2] <= y < channel[4]:
+            return channel
+    return None
+
+
+def location(inst):
+    channel = channel_of(inst)
+    return inst.getLocation() if channel is None else (channel[5], channel[6])
+
+
+def through_channels(members):
+    ordered, done = [], set()
+    for flop in members:
+        channel = channel_of(flop)
+        if channel is None:
+            ordered.append(flop)
+        elif channel[0] not in done:
+            done.add(channel[0])
+            inside = [f for f in members if channel_of(f) == channel]
+            distance = lambda f: abs(f.getLocation()[0] - channel[5])
+            lower = sorted((f for f in inside if f.getLocation()[1] < channel[6]), key=distance)
+            upper = sorted((f for f in inside if f.getLocation()[1] >= channel[6]), key=distance, reverse=True)
+            ordered += lower + upper
+    return ordered
+
+
 # each domain cut into vertical stripes of equal count, each stripe one chain, running up then down
 chains = []
 for clock in sorted(domains):
-    flops = sorted(domains[clock], key=lambda inst: inst.getLocation()[0])
+    flops = sorted(domains[clock], key=lambda inst: location(inst)[0])
     count = shares[clock]
     for stripe in range(count):
         members = flops[stripe * len(flops) // count:(stripe + 1) * len(flops) // count]
-        members.sort(key=lambda inst: inst.getLocation()[1], reverse=stripe % 2 == 1)
+        members.sort(key=lambda inst: location(inst)[1], reverse=stripe % 2 == 1)
+        members = through_channels(members)
         # a chain must not end on the first stage of a synchronizer
         if members[-1].getName().replace("\\", "").endswith("stage1") and len(members) > 1:
             members[-1], members[-2] = members[-2], members[-1]
