@@ -33,10 +33,11 @@ define stage
 	  echo "$(2) $$(( $$(date +%s) - start )) s, THREADS=$(THREADS)" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: ci flow kit synth floorplan global_place scan_stitch place cts global_route detailed_route final gds bench early signoff \
+.PHONY: ci flow kit synth floorplan global_place scan_stitch place cts global_route detailed_route final gds views checks \
+  check_scan_flush check_reset_x check_withdrawn_sram check_targets test-checks bench early signoff \
   clean-flow FORCE
 
-flow: gds
+flow: gds views
 
 kit: $(KIT)/manifest.txt
 synth: $(FLOW)/1_synth.v
@@ -69,17 +70,20 @@ $(STAMPS)/2_3_pins: $(FLOW)/2_2_macros.odb FORCE
 $(STAMPS)/2_4_scan: $(FLOW)/2_3_pins.odb FORCE
 	@$(STAMP) $@ flow/scan_replace.tcl flow/load.tcl $(FLOW)/2_3_pins.odb
 
-$(STAMPS)/2_5_pdn: $(FLOW)/2_4_scan.odb FORCE
-	@$(STAMP) $@ flow/pdn.tcl flow/load.tcl flow/image.py $(FLOW)/2_4_scan.odb
+$(STAMPS)/2_5_channels: $(FLOW)/2_4_scan.odb FORCE
+	@$(STAMP) $@ flow/channels.py $(FLOW)/2_4_scan.odb
+
+$(STAMPS)/2_6_pdn: $(FLOW)/2_5_channels.odb FORCE
+	@$(STAMP) $@ flow/pdn.tcl flow/load.tcl flow/image.py $(FLOW)/2_5_channels.odb
 
 $(STAMPS)/3_1_global_place: $(FLOW)/2_floorplan.odb FORCE
 	@$(STAMP) $@ flow/global_place.tcl flow/load.tcl $(FLOW)/2_floorplan.odb $(SDC) constraints/murre_tfp.common.sdc
 
 $(STAMPS)/3_2_scan_stitch: $(FLOW)/3_1_global_place.odb FORCE
-	@$(STAMP) $@ flow/scan_stitch.py $(FLOW)/3_1_global_place.odb
+	@$(STAMP) $@ flow/scan_stitch.py $(FLOW)/3_1_global_place.odb $(FLOW)/reports/channel_boxes.txt
 
 $(STAMPS)/3_3_place: $(FLOW)/3_2_scan_stitch.odb FORCE
-	@$(STAMP) $@ flow/place.tcl flow/load.tcl flow/image.py $(FLOW)/3_2_scan_stitch.odb $(SDC) constraints/murre_tfp.common.sdc
+	@$(STAMP) $@ flow/place.tcl flow/load.tcl flow/image.py $(FLOW)/3_2_scan_stitch.odb $(FLOW)/reports/channel_cells.txt $(SDC) constraints/murre_tfp.common.sdc
 
 $(STAMPS)/4_cts: $(FLOW)/3_place.odb FORCE
 	@$(STAMP) $@ flow/cts.tcl flow/image.py $(STAGE_SOURCES) $(FLOW)/3_place.odb $(KIT)/manifest.txt
@@ -106,7 +110,7 @@ $(FLOW)/1_synth.v: $(STAMPS)/synth
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 	cat $(FLOW)/reports/synth_cells.txt
 
-# floorplan: outline, macros, pins, scan flops, power grid
+# floorplan: outline, macros, pins, scan flops, channel cells, power grid
 $(FLOW)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
@@ -119,8 +123,11 @@ $(FLOW)/2_3_pins.odb: $(STAMPS)/2_3_pins
 $(FLOW)/2_4_scan.odb: $(STAMPS)/2_4_scan
 	$(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(LOGS)/2_4_scan.log
 
-$(FLOW)/2_floorplan.odb: $(STAMPS)/2_5_pdn
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_5_pdn.log
+$(FLOW)/2_5_channels.odb: $(STAMPS)/2_5_channels
+	$(PYROAD) flow/channels.py 2>&1 | tee $(LOGS)/2_5_channels.log
+
+$(FLOW)/2_floorplan.odb: $(STAMPS)/2_6_pdn
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_6_pdn.log
 	$(PYTHON_EXE) flow/image.py $(FLOW)/2_floorplan.shapes $(FLOW)/reports/2_floorplan.png
 
 # placement: global, scan chains by location, repair and legal placement
@@ -157,6 +164,52 @@ $(FLOW)/6_final.gds: $(STAMPS)/6_gds
 	$(call stage,$(PYTHON_EXE) flow/stream.py,6_gds)
 	$(PYTHON_EXE) flow/image.py $(FLOW)/6_final.gds $(FLOW)/reports/6_final.png
 
+# hand-off views: abstract, netlists and constraints, then a timing model and parasitics for each corner
+VIEWS := $(FLOW)/views
+VIEW_CORNERS := slow typ fast
+VIEW_SOURCES := flow/load.tcl $(SDC) constraints/murre_tfp.common.sdc constraints/murre_tfp.shift.sdc $(KIT)/manifest.txt
+
+$(STAMPS)/7_views: $(FLOW)/6_final.odb FORCE
+	@$(STAMP) $@ flow/views.tcl $(VIEW_SOURCES) $(FLOW)/6_final.odb
+
+$(VIEW_CORNERS:%=$(STAMPS)/7_views_%): $(STAMPS)/7_views_%: $(FLOW)/6_final.odb FORCE
+	@$(STAMP) $@ flow/views_corner.tcl $(VIEW_SOURCES) $(FLOW)/6_final.odb
+
+views: $(VIEWS)/murre_tfp.lef $(VIEW_CORNERS:%=$(VIEWS)/murre_tfp_%.lib)
+
+$(VIEWS)/murre_tfp.lef: $(STAMPS)/7_views
+	$(call stage,$(OPENROAD) flow/views.tcl,7_views)
+
+# one corner a session, since with several loaded the fast model takes the slow clock latency
+$(VIEW_CORNERS:%=$(VIEWS)/murre_tfp_%.lib): $(VIEWS)/murre_tfp_%.lib: $(STAMPS)/7_views_%
+	$(call stage,VIEWS_CORNER=$* $(OPENROAD) flow/views_corner.tcl,7_views_$*)
+
+# feed points of the ir check at the chip's TopMetal2 crossings, committed beside the configuration
+signoff/murre_tfp.sources.toml: $(FLOW)/6_final.odb flow/power_sources.py
+	$(PYROAD) flow/power_sources.py $(FLOW)/6_final.odb $@
+
+# the project's own checks of the final netlist, database and GDS
+CHECKS := build/checks
+checks: check_scan_flush check_reset_x check_withdrawn_sram check_targets
+
+check_scan_flush:
+	python3 scripts/scan_flush.py $(VIEWS)/murre_tfp.v --out $(CHECKS)/scan_flush
+
+check_reset_x:
+	python3 scripts/reset_x.py $(VIEWS)/murre_tfp.v --out $(CHECKS)/reset_x
+
+check_withdrawn_sram:
+	$(PYTHON_EXE) scripts/withdrawn_sram.py --netlist $(VIEWS)/murre_tfp.v --netlist $(FLOW)/1_synth.v \
+	  --gds $(FLOW)/6_final.gds
+
+check_targets:
+	python3 scripts/targets.py $(FLOW)/6_final.odb $(FLOW)/1_synth.v --spef slow=$(VIEWS)/murre_tfp_slow.spef \
+	  --spef fast=$(VIEWS)/murre_tfp_fast.spef --out $(CHECKS)/targets
+
+# each check on the final design and on damaged copies, which must fail
+test-checks:
+	tests/test_checks.sh
+
 # sign-off
 bench:
 	signoff run signoff/murre_tfp.toml --only lock,design,bench
@@ -164,9 +217,15 @@ bench:
 early: $(FLOW)/3_place.odb
 	signoff run signoff/murre_tfp.toml --early $(FLOW)/3_place.odb
 
-# every stage to GDS, then the whole sign-off run; hours, so outside CI
-signoff: flow
-	signoff run signoff/murre_tfp.toml --out build/signoff/full
+# every stage to GDS, the views, the whole sign-off run and the project's own checks; hours, so outside CI
+# Each part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/full
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory -k gds views signoff/murre_tfp.sources.toml || status=1; \
+	  signoff run signoff/murre_tfp.toml --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) --no-print-directory -k checks || status=1; \
+	  exit $$status
 
 # the test command of CI: function checks, model tests, flow through placement and its checks
 ci:

@@ -76,7 +76,35 @@ synchronizers, and the clock gates pass the clock while ``scan_en`` is 1.
 Views
 -----
 
-The hand-off views are the GDS, a LEF abstract with the L outline and the
-pins, Liberty at the slow, typical and fast corners, the gate-level netlist,
-SPEF and the SDC of each mode, all written from the routed database. The
-flow stage that writes them is not written yet, so no view is delivered.
+``make views`` writes the hand-off views from the routed database into
+``build/flow/views/``. The GDS is ``build/flow/6_final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``murre_tfp.lef``
+     - abstract: the L as an OVERLAP polygon, signal and supply pins, and
+       Metal1 to TopMetal1 obstructed over the L only
+   * - ``murre_tfp.v``, ``murre_tfp.pg.v``
+     - netlist without fill cells, and with every cell and its supply pins
+   * - ``murre_tfp_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the ``func`` mode
+   * - ``murre_tfp_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics
+   * - ``murre_tfp.func.sdc``, ``.shift.sdc``, ``.common.sdc``
+     - the constraints of each mode, as the block was timed
+
+Each timing model is written in a session with only its own corner loaded,
+from the functional constraints without the input driving cell, so that its
+arcs hold the block's own delays and clock tree only. The kit's extraction
+rules are nominal, so the slow SPEF carries 12% more capacitance and the
+fast one 12% less. The abstract carries no antenna values.
+
+The power feed points for the drop check are in
+``signoff/murre_tfp.sources.toml``, written by ``flow/power_sources.py``
+from the TopMetal1 straps of the database. The chip's TopMetal2 straps are
+taken every 100 µm for each net, the first VDD strap 25 µm and the first
+VSS strap 75 µm above the outline's bottom edge, and no point lies over the
+notch.

@@ -1,4 +1,4 @@
-include = "signoff/murre_tfp.limits.toml"
+include = ["signoff/murre_tfp.limits.toml", "signoff/murre_tfp.sources.toml"]
 design = "design.json"
 
 # clk and axi_aclk come from one source, axi_aclk divided by two outside the block
