@@ -45,6 +45,23 @@ if {[file exists $congestion]} {
   close $report
 }
 
+# repair on the routed lengths, which are longer than placement's estimate where a net goes round a
+# bank, then the changed nets routed again
+if {$overflow_cells == 0} {
+  estimate_parasitics -global_routing
+  puts [format "setup WNS on global routes before repair, slow %.3f ns" [sta::worst_slack -max -scene slow]]
+  global_route -start_incremental -allow_congestion
+  repair_design
+  repair_timing -setup -hold -skip_buffer_removal -setup_margin 0.05 -hold_margin 0.03 -repair_tns 100 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose
+  if {[file exists $congestion]} {
+    set report [open $congestion]
+    set overflow_cells [llength [regexp -all -inline {violation type} [read $report]]]
+    close $report
+  }
+}
+
 # antenna diodes on the global routes, once they fit
 if {$overflow_cells == 0} {
   estimate_parasitics -global_routing

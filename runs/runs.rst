@@ -78,3 +78,23 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - not run
      -
      - :doc:`r06_fenced_channels`
+   * - R07
+     - 578d0da with the mouth buffers inside the channels
+     - global route, failed
+     - −0.971
+     - −150.7
+     - −0.205
+     - 1,548
+     - not run
+     - 936,415
+     - :doc:`r07_sealed_channels`
+   * - R08
+     - 578d0da
+     - global route, no repair
+     - −1.649
+     - −70.6
+     - −0.229
+     - 0
+     - not run
+     -
+     - :doc:`r07_sealed_channels`

@@ -1,6 +1,9 @@
 include = ["signoff/murre_tfp.limits.toml", "signoff/murre_tfp.sources.toml"]
 design = "design.json"
 
+# a flat block of 70,000 cells and ten macros: every tool gets three times its default time-out
+patience = 3
+
 # clk and axi_aclk come from one source, axi_aclk divided by two outside the block
 related_clocks = [["clk", "axi_aclk"]]
 
