@@ -15,7 +15,8 @@ Clocks and stimulus
 period and rises on every second rising edge of ``clk``. Inputs change 1 ns
 after a clock edge and outputs are sampled at the edge. Resets are asserted
 and released 1 ns after a ``clk`` edge, either the edge at an ``axi_aclk``
-rise (phase 0) or the one between (phase 1).
+rise (phase 0) or the one between (phase 1). ``scan_en`` is held at 0, and
+``test_mode`` at 0 except in one part of the core_reset run.
 
 Each run reads its case from ``tests/cases`` by name, as written by the
 model's generator:
@@ -140,10 +141,12 @@ Each run is selected by ``+test=NAME`` and ``+seed=N``. The gaps in
    * - normal
      - ``+test=normal +seed=1``
      - register reset values, unmapped addresses, byte strobes and unused
-       bits, ID and FRAME_NUMBER writes, STATUS clear; normal frames with
-       protons at the centre and corners, each sent on an empty store with
-       its latency checked; frame 0 after reset with no mask write gives
-       four records
+       bits, every strobe pattern that leaves out byte 0 or writes it alone
+       on every configuration register, ID and FRAME_NUMBER writes, a write
+       and a read of one register presented in four orders (see Requests
+       that meet), STATUS clear; normal frames with protons at the centre
+       and corners, each sent on an empty store with its latency checked;
+       frame 0 after reset with no mask write gives four records
      - DR-1, DR-9
    * - ghost
      - ``+test=ghost +seed=2``
@@ -155,7 +158,8 @@ Each run is selected by ``+test=NAME`` and ``+seed=N``. The gaps in
        a ghost pair; x clusters on strips 59 and 60 of a segment with strip
        56 hit, so that the top strip of that 4-strip block continues into
        the next one; entry track 0 meeting exit tracks 0 and 2 at scores 10
-       and 11
+       and 11; then the choice case under STEREO_WINDOW 15 (see Choice of
+       v cluster)
      - DR-2
    * - gates
      - ``+test=gates +seed=3``
@@ -171,25 +175,38 @@ Each run is selected by ``+test=NAME`` and ``+seed=N``. The gaps in
        unused mask words and counter reads in traffic; 60 frames whose
        proton clusters have noise strips beside them, chosen so that the
        4-strip blocks holding their last strips show every pattern at every
-       block position, with runs entering and leaving blocks
+       block position, with runs entering and leaving blocks; 60 frames whose
+       proton clusters are widened to up to eight strips about their
+       centroid and have up to three clusters below them in their segment,
+       half the time inside their 16-strip group, so that they take every
+       place of the six passed on, a quarter of them just above a run of 9
+       to 41 strips that is cut
      - DR-2, store read
    * - framing
      - ``+test=framing +seed=5``
      - ``hit_last`` at segments 5, 30 and 46, 70 short frames and one
        missing ``hit_last``, each followed by good frames; ``busy`` low and
-       FRAMING_ERRORS equal to the bad frames
+       FRAMING_ERRORS equal to the bad frames; then aborts against a busy
+       or held back end (see Aborts against a busy back end)
      - DR-5, DR-6
    * - overflow
      - ``+test=overflow +seed=6``
-     - cluster and point overflows, then TRACKS cleared while a frame's
-       records leave, at 40 successive ``clk`` offsets
+     - cluster and point overflows; eight clusters in one 16-strip group
+       with a run carried in from strip 127, so that ten are reported with
+       one segment; runs of 35 and 32 strips reaching the top of a quarter,
+       cut whole, in a layer that holds exactly eight other clusters; proton
+       clusters starting a 4-strip block, at each of the 32 block places,
+       behind a cut run of 30 or 31 strips that fills the seven blocks
+       before; then TRACKS cleared while a frame's records leave, at 40
+       successive ``clk`` offsets
      - counters
    * - core_reset
      - ``+test=core_reset +seed=7``
      - ``rst_n`` pulsed in mid-frame at phase 0 with the output running and
        at phase 1 with it stalled, while the receiver keeps sending; first
        access after each reset; later frames against the model, one framing
-       error, ``busy`` low
+       error, ``busy`` low; then both resets with ``test_mode`` at 1 (see
+       Reset in test mode)
      - DR-5
    * - axi_reset
      - ``+test=axi_reset +seed=8``
@@ -225,12 +242,222 @@ Each run is selected by ``+test=NAME`` and ``+seed=N``. The gaps in
      - ``+test=config +seed=11``
      - config_a frames, config_b written while idle, config_b frames, then
        config_a again with config_b written in its last frame; only frames
-       started after the last write response are checked there
+       started after the last write response are checked there; config_b
+       sets WIDTH_MAX to 31 and ends with 12 frames whose proton clusters
+       are 9 to 31 strips wide
      - configuration
    * - workload
      - ``+test=workload``
      - sustained workload and the three figures, activity for power
      - DR-3
+
+Choice of v cluster
+~~~~~~~~~~~~~~~~~~~
+
+The choice case runs with STEREO_WINDOW at 15, so that all eight v clusters
+of a layer can pass with one x-u pair. Each station of a frame holds one
+test on a single straight proton. Every v cluster between the two tested
+indices lies 4 half-strips from the next, clusters with lower indices lie
+far below, and ghost x clusters 2 strips or more beside the proton's raise
+the use counts of some of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - Arrangement
+   * - by use count
+     - one ghost misses only the proton's own v cluster, which is then used
+       once, against twice for the other, and wins with \|r\| = 13 as the
+       higher index or \|r\| = 15 as the lower
+   * - by \|r\|
+     - two ghosts each miss one end, so both ends are used twice and the
+       clusters between them three times, and the proton's own end wins by
+       a smaller \|r\|
+   * - lane
+     - zero to three u clusters far below the proton's put its pair in each
+       of the four lanes of ``PAIR_WIDTH`` 4
+
+Every pair of the eight indices is tested with either index as the winner,
+by use count and by \|r\|, in every lane: 448 station tests in 112 frames.
+Each frame gives exactly the proton's track. The proton's x and d move by up
+to 4 half-strips between stations, and the centroid at the other end always
+has a bit that the proton's lacks, so that a point made from both ends at
+once differs from the right one.
+
+Aborts against a busy back end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The framing run then loads the back_end case, whose frame 0 has eight x and
+eight u clusters in every station and so a pass length of 16, frames 1 to 3
+are ordinary, and frame 4 is empty and ends without ``hit_last``. The case
+is first sent as it is. The testbench then recombines its frames, without
+input gaps, into four checks:
+
+1. Frame 0, one frame time of idle input, then frame 1 aborted by
+   ``hit_last`` at count 40 and frame 2. The abort arrives while station 0
+   of the aborted frame is loaded and the matcher still works on station 3
+   of frame 0.
+2. Frame 1 and at once frame 2 aborted at count 8, then the same with the
+   abort at every count up to 24. One of these aborts comes at the edge at
+   which the track builder takes the points of frame 1's station 3.
+3. With ``trk_ready`` held low, frames 1 and 2, frame 3 aborted at count
+   30, and frame 1 again, then ``trk_ready`` released. The abort arrives
+   while the points of the previous frame's station 3 wait for the held
+   output. The sequence runs twice, so that the abort meets both values of
+   the matcher's frame parity.
+4. Frame 0, frame 1, 0 to 47 idle cycles, and frame 2, at every delay. The
+   full frame delays the station 0 reads of frame 1, so that the store
+   writes of frame 2's station 0 meet them at every phase. The empty frame
+   4 is sent between two such sweeps. Its abort comes after its station 2
+   is done and before its station 3 is read, so the next frame's station 0
+   goes to the other set of the matcher's row registers.
+
+Every record is compared with the model, none may come from an aborted
+frame, and the counters are compared at the end.
+
+Reset in test mode
+~~~~~~~~~~~~~~~~~~
+
+After its resets in traffic, the core_reset run measures the cycles from a
+release of ``rst_n`` at phase 1 to ``hit_ready``. It then sets
+``test_mode`` to 1 with the block idle and asserts both resets at phase 1.
+``hit_ready``, ``trk_valid`` and ``busy`` must be 0 at the next ``clk``
+edge and every AXI ready and valid output at the next ``axi_aclk`` edge.
+The release must reach ``hit_ready`` exactly five cycles sooner than in
+functional mode, the two ``axi_aclk`` edges and two ``clk`` edges of the
+synchronizers at phase 1. ``test_mode`` then returns to 0, STATUS.CORE_RESET
+reads 1, and four frames are compared with the model with their numbers
+counted from 0.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The normal run presents a write and a read of GATE_POS with their parts
+1 ns after given ``axi_aclk`` edges and ``s_axi_bready`` and
+``s_axi_rready`` held at 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Edges of AW, W and AR
+     - Read returns
+   * - all at edge 0
+     - new value
+   * - AW and AR at 0, W at 2
+     - old value
+   * - AW at 0, AR at 1, W at 3
+     - new value
+   * - AR at 0, AW and W at 1
+     - old value
+
+A read accepted together with only one part of a write is complete first,
+and ``s_axi_arready`` is 0 while a part of a write is held, which gives the
+two orders. Both responses must be OKAY.
+
+The store write against a matcher read on one station is the fourth check of
+Aborts against a busy back end. It cannot be seen alone at the ports, so it
+is judged by the records.
+
+Coverage and mutants
+--------------------
+
+The sign-off coverage check runs every run with line and branch coverage and
+counts the instances of a module as one. With the runs above, every line
+and branch of the RTL is reached, and no exclusion is needed. The top level,
+the SRAM wrappers and the clock gate wrapper hold no line or branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Module
+     - Lines
+     - Branches
+   * - ``tfp_axi_engine``
+     - 57 of 57
+     - 24 of 24
+   * - ``tfp_axi_regs``
+     - 82 of 82
+     - 52 of 52
+   * - ``tfp_builder_resolver``
+     - 7 of 7
+     - 2 of 2
+   * - ``tfp_cluster_finder``
+     - 109 of 109
+     - 38 of 38
+   * - ``tfp_cluster_store``
+     - 137 of 137
+     - 64 of 64
+   * - ``tfp_finder_block``
+     - 84 of 84
+     - 24 of 24
+   * - ``tfp_finder_merge``
+     - 12 of 12
+     - 6 of 6
+   * - ``tfp_finder_select``
+     - 19 of 19
+     - 4 of 4
+   * - ``tfp_hit_input``
+     - 62 of 62
+     - 24 of 24
+   * - ``tfp_reset_sync``
+     - 11 of 11
+     - 4 of 4
+   * - ``tfp_stereo_matcher``
+     - 273 of 273
+     - 88 of 88
+   * - ``tfp_track_builder``
+     - 133 of 133
+     - 35 of 35
+   * - ``tfp_track_output``
+     - 23 of 23
+     - 9 of 9
+   * - all
+     - 1009 of 1009
+     - 374 of 374
+
+The mutant check draws 30 mutants over all modules and 20 in control logic.
+Of the default draw, every mutant is caught except two that change no port.
+The table gives them with a like case from another draw (``--seed``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no port sees it
+   * - ``fnd_count`` of the finder never reset
+     - Every use of ``fnd_count`` in the store is qualified by
+       ``fnd_valid``, which is reset. The register is loaded from the
+       finder's reset ``select_count`` at the first clock of its gated
+       bank after a reset, before ``fnd_valid`` can rise.
+   * - ``u_number`` and ``u_overflow`` of the store loaded on the wrong
+       rows
+     - They feed only the u count and overflow fields of the header row.
+       The matcher reads only the frame number from the header row, so no
+       unit that drives a port uses them.
+   * - ``frame_held`` of the store never reset
+     - It is read only with ``fnd_valid``, and the first segment after a
+       core reset is count 0, which loads it.
+
+A record carries bits 7:0 of the frame number in the header row, and bits
+15:8 reach no port, so a fault in the upper bits of the store's frame
+number counter is the same case as the header fields.
+
+Draws at seeds 1 to 3 leave further survivors. Some change no record and
+no cycle count that the Interface fixes: the track builder's record
+register and emission end delayed while the output is held, the matcher's
+bank clock gate left on, and a flush not sent when the first points of an
+aborted frame are taken at the abort edge, which the next frame's station
+0 overwrites. Others have a port effect that no case reaches yet: one
+comparator bit of the track resolver, which needs two track candidates
+sharing a point at scores that differ in bit 1; two position and width
+terms of the finder's choice of six for particular groups; and the run
+length test for block 16 of a segment, which needs a kept cluster of 17
+strips or more from strip 48 behind a run over strips 32 to 43.
 
 Limits
 ------
@@ -248,4 +475,11 @@ leave one slot free. The slot count itself cannot be read at the ports.
 
 The cluster counts and overflow flags of the station header row are not used
 by any unit that drives a port, so a fault in them cannot be seen by this
-testbench.
+testbench (see Coverage and mutants).
+
+The second and fourth checks of Aborts against a busy back end rely on the
+matcher's row register sets and on the delay of its reads, which the ports
+do not show. In the present RTL the take of the points meets the abort at
+count 16, inside the swept 8 to 24, and the header read of station 0 meets
+the header and v row writes at a delay of 19 cycles, inside the swept 0 to
+47.

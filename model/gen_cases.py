@@ -587,6 +587,148 @@ def ghost_case():
     return Case("ghost", [], frames)
 
 
+CHOICE_WINDOW = 15
+
+
+def choice_residuals(chosen, other, tie):
+    """Residuals of the proton's own v cluster and of the v cluster at the other end.
+
+    By use count, the proton's own cluster sits at r = 13 when it has the higher
+    index and at -15 when it has the lower. On a tie of use counts, the two ends
+    lie 4 half-strips apart per index step, and the proton's own is the one with
+    the smaller |r|.
+    """
+    steps = abs(chosen - other)
+    if not tie:
+        own = 13 if chosen > other else -15
+        return own, own - 4 * steps if chosen > other else own + 4 * steps
+    if chosen < other:
+        return 1 - 2 * steps, 1 + 2 * steps
+    return 2 * steps - 1, -2 * steps - 1
+
+
+def choice_station(x, d, config, chosen, other, tie, u_below):
+    """Clusters of one station where v cluster chosen beats v cluster other for a proton's pair.
+
+    Every v cluster from other to chosen lies 4 half-strips from the next, so all
+    pass with the proton's pair. Ghost x clusters beside the proton's pass with
+    some of them and so raise their use counts. Without a tie, one ghost misses
+    only the proton's own cluster, which is then the least used and wins although
+    its |r| is the largest. With a tie, one ghost misses each end, so both ends
+    are used twice, the clusters between them three times, and |r| decides
+    between the ends. Clusters below other, and u_below u clusters, lie far lower,
+    pass with nothing and only move the proton's clusters up in index. The other
+    end's centroid has a bit that the proton's lacks, so that a choice of both
+    ends at once, which ORs their centroids, cannot pass for the right one.
+    """
+    own_r, other_r = choice_residuals(chosen, other, tie)
+    total = x + config.stereo_offset + own_r
+    u, v = (total + d) // 2, (total - d) // 2
+    if x % 2 or v % 2 or (total + d) % 2 or not (v + other_r - own_r) & ~v:
+        return None
+    low_r, high_r = min(own_r, other_r), max(own_r, other_r)
+    rows = [v + r - own_r for r in range(low_r, high_r + 1, 4) if r != own_r]
+    if tie:
+        ghosts = [x + high_r - 19, x + low_r + 19]
+    else:
+        ghosts = [x - 4 if chosen > other else x + 4]
+    lowest = min([v] + rows) // 2
+    below = min(chosen, other)
+    floor = [(lowest - 40) * n // below for n in range(below)]
+    own = [centroid_run(x), centroid_run(u), centroid_run(v)]
+    u_floor = [own[1][0] - 40 - 3 * n for n in range(u_below)]
+    strips = rows + ghosts + [2 * s for s in floor + u_floor] + [x, u, v]
+    if min(strips) < 0 or max(strips) > 1022:
+        return None
+    noise = [(2, centroid_run(value)) for value in rows]
+    noise += [(2, (s, s)) for s in floor] + [(1, (s, s)) for s in u_floor]
+    noise += [(0, centroid_run(ghost)) for ghost in ghosts]
+    return own, noise
+
+
+def choice_frame(rng, config, tests):
+    """Four tests of the order of v clusters, one per station, on one straight proton.
+
+    A test is (chosen, other, tie, lane), where lane is the number of u clusters
+    below the proton's, which sets the lane of its pair. The proton's x and d
+    move by up to 4 half-strips from station to station, which moves the low bits
+    of its v centroids. Ghost points of neighbouring stations can form a track of
+    their own for some orders of the tests, so the order is drawn again now and
+    then.
+    """
+    tests = list(tests)
+    for attempt in range(5000):
+        if attempt % 50 == 49:
+            rng.shuffle(tests)
+        x = 2 * rng.randint(60, 450)
+        d = 2 * rng.randint(-150, 150)
+        stations = []
+        for chosen, other, tie, lane in tests:
+            shift_x, shift_d = 4 * rng.randint(-1, 1), 4 * rng.randint(-1, 1)
+            made = choice_station(x + shift_x, d + shift_d, config, chosen, other, tie, lane)
+            if made is None:
+                break
+            stations.append(made)
+        if len(stations) < 4:
+            continue
+        proton = Proton([own for own, _ in stations], f"chosen {tests}")
+        noise = [(3 * s + layer, run) for s, (_, runs) in enumerate(stations)
+                 for layer, run in runs]
+        if not fits(proton.runs(), noise) or proton_truth(proton, config) is None:
+            continue
+        try:
+            spec = FrameSpec([proton], noise, expect=[0])
+            frame = tfp.Model(config).run(spec.segments()).frames[0]
+        except AssertionError:
+            continue
+        if not check_frame(spec, frame, config):
+            continue
+        if all(chosen_over(frame, s, config, *tests[s][:3]) for s in range(4)):
+            return spec
+    raise RuntimeError(f"no choice frame for {tests}")
+
+
+def chosen_over(frame, station, config, chosen, other, tie):
+    """The proton's point takes v cluster chosen over v cluster other.
+
+    other passes too, with a higher use count, or with the same one and a larger |r|.
+    """
+    for k, residual, use, others in point_choices(frame, station, config):
+        if k != chosen:
+            continue
+        for o, o_residual, o_use in others:
+            if o == other and (o_use == use and abs(o_residual) > residual if tie else o_use > use):
+                return True
+    return False
+
+
+def choice_case():
+    """Every pair of v cluster indices, each way round, by use count and by |r|, in every lane.
+
+    Tests go four to a frame. The parity of the residual must agree within a frame,
+    so the tests are grouped by it. Seven or eight v clusters within 15 strips
+    must straddle a quarter boundary to pass the six-per-segment limit, so the
+    widest tests are dealt to different frames.
+    """
+    rng = random.Random(808)
+    case = Case("choice", config_writes(stereo_window=CHOICE_WINDOW), [])
+    config = case.config()
+    pairs = [(high, low) for low in range(8) for high in range(low + 1, 8)]
+    pairs += [(low, high) for high, low in pairs]
+    tests = [(chosen, other, tie, lane) for tie in (False, True) for chosen, other in pairs
+             for lane in range(4)]
+    groups = {}
+    for test in tests:
+        groups.setdefault(choice_residuals(*test[:3])[0] % 4, []).append(test)
+    case.frames = []
+    for _, group in sorted(groups.items()):
+        rng.shuffle(group)
+        group.sort(key=lambda test: -abs(test[0] - test[1]))
+        count = len(group) // 4
+        case.frames += [choice_frame(rng, config, group[n::count]) for n in range(count)]
+    return case
+
+
 LIMIT_QUANTITIES = ("entry_tx", "entry_ty", "exit_tx", "exit_ty", "rx", "rd", "sx", "sy")
 
 
@@ -825,6 +967,75 @@ def pattern_frames(rng, config, count):
     return frames, covered
 
 
+def widened(rng, proton, config):
+    """The proton with each cluster grown by up to three strips each side, about its centroid."""
+    clusters = []
+    for station in proton.clusters:
+        layers = []
+        for first, last in station:
+            grow = rng.randint(0, 3)
+            while grow and (last - first + 1 + 2 * grow > config.width_max or first - grow < 0
+                            or last + grow >= tfp.STRIPS):
+                grow -= 1
+            layers.append((first - grow, last + grow))
+        clusters.append(layers)
+    return Proton(clusters, proton.label)
+
+
+def reporting_range(last):
+    """Last strips reported with the same segment as a cluster ending on strip last."""
+    quarter = tfp.report_quarter(last)
+    first = max(0, tfp.QUARTER * quarter - 1)
+    return first, min(tfp.STRIPS - 1, tfp.QUARTER * quarter + tfp.QUARTER - 2)
+
+
+def rank_frames(rng, config, count):
+    """Frames whose proton clusters stand at every rank of their segment and of its 16-strip groups.
+
+    Up to three noise clusters reported with the same segment and lying below a
+    proton cluster, half the time inside its 16-strip group, set how many clusters
+    come before it in the finder's merge tree and in the six passed on, and proton
+    clusters are widened to as many as eight strips. A quarter of them also have
+    a run of 9 to 41 strips ending 1 to 3 strips below them, which is cut, so that
+    long run lengths carried from block to block reach them. A wrong rank,
+    position or width then moves a proton's centroid and shows in its track
+    record.
+    """
+    frames = []
+    while len(frames) < count:
+        protons = [widened(rng, p, config)
+                   for p in random_protons(rng, config, 4, residuals=[0], angle=6, kink=3)]
+        runs = [run for p in protons for run in p.runs()]
+        if not all(fits([run], runs[n + 1:]) for n, run in enumerate(runs)):
+            continue
+        noise = []
+        for layer, run in rng.sample(runs, len(runs)):
+            low, _ = reporting_range(run[1])
+            if rng.random() < 0.5:
+                low = max(low, run[1] - run[1] % 16)
+            for _ in range(rng.randint(0, 3)):
+                last = rng.randint(low, run[0] - 2) if run[0] - 2 >= low else None
+                if last is None:
+                    break
+                extra = (layer, (max(0, last - rng.choice((0, 0, 1, 2))), last))
+                if not fits([extra], runs + noise):
+                    continue
+                total, widest = layer_load(runs + noise + [extra], layer)
+                if total <= tfp.LAYER_LIMIT and widest <= tfp.SEGMENT_LIMIT:
+                    noise.append(extra)
+        for layer, run in runs:
+            last = run[0] - rng.randint(2, 4)
+            wide = (layer, (last - rng.randint(config.width_max, 40), last))
+            if rng.random() < 0.25 and wide[1][0] >= 0 and fits([wide], runs + noise):
+                noise.append(wide)
+        spec = FrameSpec(protons, noise)
+        frame = tfp.Model(config).run(spec.segments()).frames[0]
+        if frame.cluster_overflows or not check_frame(spec, frame, config):
+            continue
+        frames.append(spec)
+    return frames
+
+
 def random_case():
     config = tfp.Config()
     frames = []
@@ -835,6 +1046,7 @@ def random_case():
             noise = noise_runs(rng, protons, rng.randint(0, 10))
             frames.append(FrameSpec(protons, noise, "subset"))
     frames += pattern_frames(random.Random(15), config, 60)[0]
+    frames += rank_frames(random.Random(16), config, 60)
     return Case("random", [], frames)
 
 
@@ -855,6 +1067,68 @@ def framing_case():
         frames.append(bad(("early", rng.randint(0, 46)), rng.randint(0, 4)))
     frames += [good(), good(), bad(("drop",)), good(), good()]
     return Case("framing", [], frames)
+
+
+def passing_count(runs, station, config):
+    """Passing x-u-v combinations of one station among the given (layer, run) pairs."""
+    found = [[centroid_of(run) for layer, run in runs if layer == 3 * station + kind]
+             for kind in range(3)]
+    return sum(1 for x in found[0] for u in found[1] for v in found[2]
+               if abs(u + v - x - config.stereo_offset) <= config.stereo_window)
+
+
+def centroid_of(run):
+    return run[0] + run[1]
+
+
+def heavy_frame(rng, config):
+    """Four protons with eight x and eight u clusters in every station, and no ghost combination.
+
+    Every station then has a pass length of 16 at PAIR_WIDTH 4, so the back end
+    spends 35 cycles on each.
+    """
+    while True:
+        protons = four_protons(rng, config, clean=True)
+        runs = [run for p in protons.protons for run in p.runs()]
+        noise = []
+        for station in range(4):
+            for kind in (0, 1):
+                layer = 3 * station + kind
+                placed = 0
+                for _ in range(400):
+                    strip = rng.randrange(tfp.STRIPS)
+                    run = (layer, (strip, strip))
+                    if not fits([run], runs + noise):
+                        continue
+                    total, widest = layer_load(runs + noise + [run], layer)
+                    if total > tfp.LAYER_LIMIT or widest > tfp.SEGMENT_LIMIT:
+                        continue
+                    if passing_count(runs + noise + [run], station, config) != 4:
+                        continue
+                    noise.append(run)
+                    placed += 1
+                    if placed == 4:
+                        break
+        spec = FrameSpec(protons.protons, noise)
+        frame = tfp.Model(config).run(spec.segments()).frames[0]
+        full = all(frame.counts(s)[:2] == [8, 8] for s in range(4))
+        if full and not frame.point_overflows and check_frame(spec, frame, config):
+            return spec
+
+
+def back_end_case():
+    """Frames that the testbench recombines to meet a busy or held back end with aborts.
+
+    Frame 0 fills the matcher, frames 1 to 3 are ordinary, and frame 4 has no hit
+    and no hit_last, so it is aborted at count 47 after the back end has passed
+    its first three stations.
+    """
+    rng = random.Random(909)
+    config = tfp.Config()
+    frames = [heavy_frame(rng, config)]
+    frames += [four_protons(rng, config, clean=True) for _ in range(3)]
+    frames.append(FrameSpec([], send=("drop",), expect=[]))
+    return Case("back_end", [], frames)
 
 
 def overflow_case():
@@ -910,7 +1184,66 @@ def overflow_case():
 
     while len(frames) < 16:
         frames.append(four_protons(rng, config))
-    return Case("overflow", [], frames)
+    return Case("overflow", [], frames + dense_frames())
+
+
+def dense_frames():
+    """Segments with more clusters than the finder's counts hold, and runs too wide to carry.
+
+    In station 1 x, eight single strips fill one 16-strip group of quarter 1 and
+    a run ending on strip 127 is carried into it, so the six lowest of ten pass
+    on and the proton at strip 168 is dropped. In station 2 x, runs of 35 and 32
+    strips reach the top of a quarter and are cut whole. The layer holds exactly
+    eight clusters besides, so a stray piece of either run would push out the
+    proton at strip 470.
+    """
+    group = [(3, (126, 127))] + [(3, (144 + 2 * n, 144 + 2 * n)) for n in range(8)]
+    dense = FrameSpec([strip_proton(168, 300, 0, "dropped"), strip_proton(40, 100, 1),
+                       strip_proton(300, 420, 0)], group, expect=[1, 2])
+    wide = [(6, (96, 130)), (6, (224, 255))]
+    wide += [(6, (strip, strip)) for strip in (140, 200, 300, 400)]
+    cut = FrameSpec([strip_proton(20, 60, 0), strip_proton(180, 300, 1),
+                     strip_proton(330, 150, 0), strip_proton(470, 400, 1, "eighth")], wide)
+    return [dense, cut] + block_start_frames(random.Random(405))
+
+
+def block_start_frames(rng):
+    """Proton clusters that start a 4-strip block, behind a run that fills the seven blocks before.
+
+    Each cluster has a run of 30 or 31 strips ending one or two strips below it,
+    which is cut, so the block before the cluster is not full and the seven below
+    it are. A finder that took those eight blocks for one long run would drop the
+    cluster. The frames go on until a cluster has started at each of the 32 block
+    places of a segment.
+    """
+    covered = set()
+    frames = []
+    config = tfp.Config()
+    while len(covered) < tfp.QUARTER // 4:
+        protons = []
+        while len(protons) < 4:
+            a, b = 4 * rng.randrange(8, 128), 4 * rng.randrange(8, 128)
+            if not 32 <= 256 + a - b < tfp.STRIPS:
+                continue
+            proton = strip_proton(a, b, 1)
+            if fits(proton.runs(), [run for p in protons for run in p.runs()]):
+                protons.append(proton)
+        noise = []
+        for p in protons:
+            for layer, run in p.runs():
+                last = run[0] - rng.choice((2, 3))
+                noise.append((layer, (run[0] - 32, last)))
+        runs = [run for p in protons for run in p.runs()] + noise
+        if not all(fits([run], runs[n + 1:]) for n, run in enumerate(runs)):
+            continue
+        spec = FrameSpec(protons, noise)
+        frame = tfp.Model(config).run(spec.segments()).frames[0]
+        places = {run[0] % tfp.QUARTER // 4 for p in protons for _, run in p.runs()}
+        if frame.point_overflows or not check_frame(spec, frame, config) or places <= covered:
+            continue
+        covered |= places
+        frames.append(spec)
+    return frames
 
 
 def mask_case():
@@ -949,6 +1282,37 @@ def workload_case():
     return Case("workload", [], [four_protons(rng, config) for _ in range(80)])
 
 
+def wide_frames(rng, config, count):
+    """Frames whose proton clusters are grown about their centroids to 9 strips or more.
+
+    Growth stops at WIDTH_MAX, so under a WIDTH_MAX of 31 the clusters cross
+    blocks and quarters with run lengths that the finder carries in full.
+    """
+    frames = []
+    while len(frames) < count:
+        protons = []
+        for proton in random_protons(rng, config, 4, residuals=[0], angle=4, kink=2):
+            clusters = []
+            for station in proton.clusters:
+                layers = []
+                for first, last in station:
+                    grow = rng.randint(4, 15)
+                    while grow and (last - first + 1 + 2 * grow > config.width_max or first - grow < 0
+                                    or last + grow >= tfp.STRIPS):
+                        grow -= 1
+                    layers.append((first - grow, last + grow))
+                clusters.append(layers)
+            protons.append(Proton(clusters, "wide"))
+        runs = [run for p in protons for run in p.runs()]
+        if not all(fits([run], runs[n + 1:]) for n, run in enumerate(runs)):
+            continue
+        spec = FrameSpec(protons)
+        frame = tfp.Model(config).run(spec.segments()).frames[0]
+        if check_frame(spec, frame, config):
+            frames.append(spec)
+    return frames
+
+
 def config_cases():
     rng = random.Random(707)
     case_a = Case("config_a", reset_writes(), [])
@@ -959,8 +1323,8 @@ def config_cases():
     while len(case_a.frames) < 24:
         case_a.frames.append(four_protons(rng, config_a, residuals=residuals_a))
 
-    writes_b = config_writes(stereo_offset=516, stereo_window=3, gate_tx=12, gate_ty=11,
-                             gate_scat=14, gate_pos=40, proj_gain=3)
+    writes_b = config_writes(stereo_offset=516, stereo_window=3, width_max=31, gate_tx=12,
+                             gate_ty=11, gate_scat=14, gate_pos=40, proj_gain=3)
     case_b = Case("config_b", writes_b, [])
     config_b = case_b.config()
     residuals_b = [-2, -1, 0, 1, 2, 3]
@@ -968,6 +1332,7 @@ def config_cases():
     case_b.frames.append(corner_limit_frame(config_b))
     while len(case_b.frames) < 24:
         case_b.frames.append(four_protons(rng, config_b, residuals=residuals_b))
+    case_b.frames += wide_frames(random.Random(708), config_b, 12)
     return [case_a, case_b]
 
 
@@ -1001,7 +1366,8 @@ def write_figures():
 
 def build_cases():
     return [normal_case(), ghost_case(), gates_case(), random_case(), framing_case(),
-            overflow_case(), mask_case(), workload_case(), *config_cases()]
+            overflow_case(), mask_case(), workload_case(), *config_cases(), choice_case(),
+            back_end_case()]
 
 
 def swapped_records(first, second):

@@ -71,6 +71,15 @@ def test_six_per_segment():
     assert found.overflow
 
 
+def test_runs_of_32_strips_or_more_are_cut_across_quarters():
+    bits = layer((96, 130), (224, 255), (300, 300))
+    found = tfp.find_layer(bits, 8)
+    assert found.clusters == [(300, 300)]
+    assert not found.overflow
+    assert tfp.find_layer(layer((97, 127)), 31).clusters == [(97, 127)]
+    assert not tfp.find_layer(layer((96, 127)), 31).clusters
+
+
 def test_wide_clusters_do_not_count_toward_six():
     runs = [(10 * n, 10 * n) for n in range(6)] + [(70, 79), (90, 99)]
     found = tfp.find_layer(layer(*runs), 8)
@@ -187,6 +196,26 @@ def test_pair_candidate_prefers_less_used_v():
     assert station.use_v == [1, 2]
     assert {(p.i, p.j): (p.k, p.r) for p in station.candidates} == {(0, 0): (0, -3),
                                                                     (1, 0): (1, -3)}
+
+
+def test_use_count_beats_a_larger_residual():
+    # a ghost x cluster 2 strips lower passes with v strips 158 and 160, not 162
+    config = tfp.Config(stereo_window=15)
+    station = tfp.station_points([(98, 98), (100, 100)], [(200, 200)],
+                                 [(158, 158), (160, 160), (162, 162)], config)
+    assert station.use_v == [2, 2, 1]
+    chosen = {(p.i, p.j): (p.k, p.r) for p in station.candidates}
+    assert chosen == {(1, 0): (2, 13), (0, 0): (0, 9)}
+
+
+def test_equal_use_goes_to_the_smaller_residual():
+    # ghost x clusters at strips 93 and 108 each miss one end, so both ends are used twice
+    config = tfp.Config(stereo_window=15)
+    station = tfp.station_points([(93, 93), (100, 100), (108, 108)], [(200, 200)],
+                                 [(154, 154), (156, 156), (158, 158)], config)
+    assert station.use_v == [2, 3, 2]
+    chosen = {(p.i, p.j): (p.k, p.r) for p in station.candidates}
+    assert chosen[(1, 0)] == (0, -3)
 
 
 # gates

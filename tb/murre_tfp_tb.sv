@@ -715,6 +715,11 @@ module murre_tfp_tb;
   // the core enters reset at the second axi_aclk edge after rst_n falls
   int rst_n_axi_edges = 0;
 
+  // The outputs are defined only once each side has seen its reset, so a netlist that starts from
+  // random register values is checked from then on.
+  bit core_outputs_defined = 0;
+  bit axi_outputs_defined = 0;
+
   always @(posedge axi_aclk) begin
     rst_n_axi_edges <= rst_n ? 0 : rst_n_axi_edges + 1;
   end
@@ -726,6 +731,7 @@ module murre_tfp_tb;
     // outputs in reset, and during the mask sweep
     if (!rst_n) begin
       if (rst_n_axi_edges >= 2) begin
+        core_outputs_defined = 1;
         if (hit_ready !== 1'b0) mismatch("hit_ready is 1 with the core in reset");
         if (trk_valid !== 1'b0) mismatch("trk_valid is 1 with the core in reset");
         if (busy !== 1'b0) mismatch("busy is 1 with the core in reset");
@@ -737,7 +743,7 @@ module murre_tfp_tb;
     end
 
     // record port rules
-    if (trk_valid !== 1'b1 && (trk_data !== '0 || trk_last !== 1'b0))
+    if (core_outputs_defined && trk_valid !== 1'b1 && (trk_data !== '0 || trk_last !== 1'b0))
       mismatch($sformatf("trk_data %016h, trk_last %b while trk_valid is 0", trk_data, trk_last));
     if (trk_last !== trk_data[63]) mismatch("trk_last differs from trk_data[63]");
     if (rst_n && trk_valid_previous && !trk_ready_previous) begin
@@ -815,8 +821,9 @@ module murre_tfp_tb;
       if (!axi_aresetn) mismatch("AXI address or data accepted while axi_aresetn is low");
     end
 
-    if (s_axi_bvalid !== 1'b1 && s_axi_bresp !== 2'b00) mismatch("s_axi_bresp is not 0 while s_axi_bvalid is 0");
-    if (s_axi_rvalid !== 1'b1 && (s_axi_rdata !== '0 || s_axi_rresp !== 2'b00))
+    if (axi_outputs_defined && s_axi_bvalid !== 1'b1 && s_axi_bresp !== 2'b00)
+      mismatch("s_axi_bresp is not 0 while s_axi_bvalid is 0");
+    if (axi_outputs_defined && s_axi_rvalid !== 1'b1 && (s_axi_rdata !== '0 || s_axi_rresp !== 2'b00))
       mismatch("s_axi_rdata or s_axi_rresp is not 0 while s_axi_rvalid is 0");
 
     if (axi_aresetn && aresetn_edges == 0) begin
@@ -829,6 +836,7 @@ module murre_tfp_tb;
 
     if (!axi_aresetn) begin
       aresetn_edges++;
+      if (aresetn_edges >= 3) axi_outputs_defined = 1;
       if (aresetn_edges >= 3 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
                                  s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
         mismatch("AXI ready or valid output not 0 two axi_aclk edges after axi_aresetn fell");
@@ -1012,6 +1020,77 @@ module murre_tfp_tb;
     axi_write(address, 32'hFFFF_FFFF, 4'hF, response, done);
     if (done && response !== SLVERR)
       mismatch($sformatf("write to unmapped %03h answered %02b, expected SLVERR", address, response));
+  endtask
+
+  // a write and a read of one address whose parts are presented 1 ns after given axi_aclk edges
+  // from now; every ready and valid is held until its handshake, and bready and rready stay 1
+  task automatic write_meets_read(input logic [11:0] address, input logic [31:0] data, input int aw_edge,
+                                  input int w_edge, input int ar_edge, output logic [31:0] rdata,
+                                  output logic [1:0] bresp, output logic [1:0] rresp);
+    bit b_done;
+    bit r_done;
+    to_axi_drive();
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    b_done = 0;
+    r_done = 0;
+    fork
+      begin
+        repeat (aw_edge) @(posedge axi_aclk);
+        #1;
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = address;
+        do @(posedge axi_aclk); while (s_axi_awready !== 1'b1);
+        #1;
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = '0;
+      end
+      begin
+        repeat (w_edge) @(posedge axi_aclk);
+        #1;
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = data;
+        s_axi_wstrb = 4'hF;
+        do @(posedge axi_aclk); while (s_axi_wready !== 1'b1);
+        #1;
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = '0;
+        s_axi_wstrb = '0;
+      end
+      begin
+        repeat (ar_edge) @(posedge axi_aclk);
+        #1;
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = address;
+        do @(posedge axi_aclk); while (s_axi_arready !== 1'b1);
+        #1;
+        s_axi_arvalid = 1'b0;
+        s_axi_araddr = '0;
+      end
+      begin
+        int waited;
+        waited = 0;
+        while (!(b_done && r_done) && waited < axi_limit) begin
+          @(posedge axi_aclk);
+          waited++;
+          if (s_axi_bvalid === 1'b1 && !b_done) begin
+            b_done = 1;
+            bresp = s_axi_bresp;
+          end
+          if (s_axi_rvalid === 1'b1 && !r_done) begin
+            r_done = 1;
+            rresp = s_axi_rresp;
+            rdata = s_axi_rdata;
+          end
+        end
+        if (!(b_done && r_done))
+          mismatch($sformatf("write and read of %03h presented together: B %0d, R %0d responses", address, b_done,
+                             r_done));
+      end
+    join
+    #1;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
   endtask
 
   task automatic shadow_reset();
@@ -1272,7 +1351,53 @@ module murre_tfp_tb;
         reg_check(12'(address), register_bits(12'(address)), "implemented bits");
         reg_write(12'(address), register_default(12'(address)));
       end
+
+    // every strobe pattern that leaves out byte 0 or writes it alone, on every configuration register
+    for (int address = 'h010; address <= 'h030; address += 4)
+      if (is_config_register(12'(address)))
+        for (int strobe = 1; strobe < 16; strobe++) begin
+          logic [1:0] response;
+          bit done;
+          logic [31:0] reset_value;
+          logic [31:0] written;
+          logic [31:0] bytes;
+          if (strobe != 1 && strobe[0]) continue;
+          reset_value = register_default(12'(address));
+          written = ~reset_value;
+          bytes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+          axi_write(12'(address), written, 4'(strobe), response, done);
+          reg_check(12'(address), ((reset_value & ~bytes) | (written & bytes)) & register_bits(12'(address)),
+                    $sformatf("register after a write with strobes %04b", strobe[3:0]));
+          reg_write(12'(address), reset_value);
+        end
     reg_write(12'h7F4, 32'h0);
+
+    // a read against a write of the same register: a write whose parts are both held goes first,
+    // and a read accepted while the write lacks a part goes first
+    for (int order = 0; order < 4; order++) begin
+      logic [31:0] data;
+      logic [1:0] bresp;
+      logic [1:0] rresp;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      bit write_first;
+      old_value = 32'(order);
+      new_value = 32'(order + 40);
+      reg_write(ADDR_GATE_POS, old_value);
+      case (order)
+        0: write_meets_read(ADDR_GATE_POS, new_value, 0, 0, 0, data, bresp, rresp);
+        1: write_meets_read(ADDR_GATE_POS, new_value, 0, 2, 0, data, bresp, rresp);
+        2: write_meets_read(ADDR_GATE_POS, new_value, 0, 3, 1, data, bresp, rresp);
+        default: write_meets_read(ADDR_GATE_POS, new_value, 1, 1, 0, data, bresp, rresp);
+      endcase
+      write_first = order == 0 || order == 2;
+      if (bresp !== OKAY || rresp !== OKAY || data !== (write_first ? new_value : old_value))
+        mismatch($sformatf("write and read of GATE_POS in order %0d: B %02b, R %02b %08h, expected the %s value %08h",
+                           order, bresp, rresp, data, write_first ? "new" : "old",
+                           write_first ? new_value : old_value));
+      reg_check(ADDR_GATE_POS, new_value, "GATE_POS after a write that met a read");
+    end
+    reg_write(ADDR_GATE_POS, register_default(ADDR_GATE_POS));
 
     reg_write(ADDR_STATUS, 32'h1);
     reg_check(ADDR_STATUS, 32'h0, "STATUS after CORE_RESET cleared");
@@ -1437,6 +1562,76 @@ module murre_tfp_tb;
     reg_check(ADDR_STATUS, 32'h1, "STATUS.CORE_RESET after rst_n");
     reg_write(ADDR_STATUS, 32'h1);
     reg_check(ADDR_STATUS, 32'h0, "STATUS after CORE_RESET cleared");
+    test_mode_reset();
+  endtask
+
+  // cycles from a release of rst_n at clk phase 1 to hit_ready
+  task automatic release_to_ready(output int cycles);
+    to_phase(1);
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    cycles = 0;
+    while (hit_ready !== 1'b1 && cycles < 1000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    #1;
+  endtask
+
+  // test_mode routes both resets past their synchronizers, so that they act and release at once;
+  // the functional release waits two axi_aclk edges and two clk edges, five clk edges at phase 1
+  task automatic test_mode_reset();
+    logic [15:0] expected [6];
+    int functional_cycles;
+    int test_cycles;
+    int first;
+    to_phase(1);
+    rst_n = 1'b0;
+    repeat (4) @(posedge axi_aclk);
+    release_to_ready(functional_cycles);
+
+    test_mode = 1'b1;
+    wait_cycles(4);
+    to_phase(1);
+    if (hit_ready !== 1'b1) mismatch("hit_ready is 0 on an idle block before the test_mode reset");
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    @(posedge clk);
+    if (hit_ready !== 1'b0 || trk_valid !== 1'b0 || busy !== 1'b0)
+      mismatch("with test_mode 1, the core did not enter reset at the first clk edge after rst_n fell");
+    @(posedge axi_aclk);
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
+        s_axi_rvalid !== 1'b0)
+      mismatch("with test_mode 1, the AXI engine's outputs were not 0 at the first axi_aclk edge after the resets");
+    repeat (4) @(posedge axi_aclk);
+    release_to_ready(test_cycles);
+    $display("RESET test_mode: hit_ready %0d cycles after the release, %0d in functional mode", test_cycles,
+             functional_cycles);
+    if (functional_cycles - test_cycles != 5)
+      mismatch($sformatf("the release with test_mode 1 took %0d cycles, against %0d less five in functional mode",
+                         test_cycles, functional_cycles));
+    wait_cycles(4);
+    test_mode = 1'b0;
+    shadow_reset();
+
+    // frames after it, numbered from 0
+    reg_check(ADDR_STATUS, 32'h1, "STATUS.CORE_RESET after the test_mode reset");
+    first = frame_n;
+    for (int f = 0; f < 4; f++) append_frame_copy(f, 0);
+    frame_base = first;
+    last_frame_seen = first;
+    skip_below = first;
+    records_since_mark = 0;
+    send_frames(first, frame_n - 1, 0);
+    wait_drained(300);
+    check_records_complete("after the test_mode reset");
+    expected[CNT_LOST] = 0;
+    expected[CNT_FRAMING] = 0;
+    expected[CNT_CLUSTER] = 0;
+    expected[CNT_POINT] = 0;
+    expected[CNT_TRACKS] = 16'(records_since_mark);
+    expected[CNT_FRAME_NUMBER] = 16'(frame_n - first);
+    check_counters(expected, 6'b110011, "after the test_mode reset");
   endtask
 
   // rst_n against AR and AW handshakes: no handshake in reset, one response for each accepted address
@@ -1862,6 +2057,128 @@ module murre_tfp_tb;
       mismatch("the clear sweep did not reach both ends (all records before the clear, all after it)");
   endtask
 
+  // ghost triples, then the choice case under its wide stereo window
+  task automatic test_ghost();
+    logic [15:0] expected [6];
+    int first;
+    run_case("ghost", 0);
+    load_case("choice", 1);
+    first = frame_n;
+    append_case(1);
+    clear_counters();
+    apply_config(1, 0);
+    check_config("choice registers");
+    send_frames(first, frame_n - 1, 0);
+    wait_drained(300);
+    check_records_complete("choice");
+    check_idle("choice");
+    expected = slot_counter[1];
+    expected[CNT_FRAME_NUMBER] = 16'(frame_n);
+    check_counters(expected, 6'b111111, "choice after ghost");
+  endtask
+
+  // aborts that meet a busy or held back end; frames of the back_end case:
+  // 0 fills the matcher, 1 to 3 are ordinary, 4 is empty and aborted at count 47
+  task automatic test_back_end();
+    logic [15:0] expected [6];
+    int base;
+    int first;
+    int records_mark;
+    int framing;
+    int saved_gap;
+    load_case("back_end", 1);
+    clear_counters();
+    records_mark = records_received;
+    base = frame_n;
+    append_case(1);
+    send_frames(base, frame_n - 1, 0);
+    wait_drained(100);
+
+    // the recombined checks need exact timing, so the input has no gaps
+    saved_gap = gap_percent;
+    gap_percent = 0;
+
+    // an abort of the frame whose station 0 loads while the matcher still works on the
+    // previous frame's station 3; one idle frame time between them puts the abort
+    // in the middle of that window
+    first = frame_n;
+    append_frame_copy(base, 1);
+    append_aborted_copy(base + 1, 40, 1);
+    append_frame_copy(base + 2, 1);
+    ready_mode = 0;
+    drive_segments(frame_first[first], frame_last[first]);
+    wait_cycles(48);
+    drive_segments(frame_first[first + 1], frame_last[frame_n - 1]);
+    wait_drained(100);
+
+    // an abort at every count from 8 to 24 straight behind a good frame, so that one of them
+    // comes at the edge where the builder takes that frame's station 3 points
+    for (int count = 8; count <= 24; count++) begin
+      first = frame_n;
+      append_frame_copy(base + 1, 1);
+      append_aborted_copy(base + 2, count, 1);
+      drive_segments(frame_first[first], frame_last[frame_n - 1]);
+      wait_drained(20);
+    end
+
+    // an abort while the points of the previous frame's station 3 wait for the held output;
+    // twice, so that the abort meets both values of the matcher's frame parity
+    for (int pass = 0; pass < 2; pass++) begin
+      first = frame_n;
+      append_frame_copy(base + 1, 1);
+      append_frame_copy(base + 2, 1);
+      append_aborted_copy(base + 3, 30, 1);
+      append_frame_copy(base + 1, 1);
+      ready_mode = 2;
+      drive_segments(frame_first[first], frame_last[frame_n - 1]);
+      wait_cycles(300);
+      ready_mode = 0;
+      wait_drained(100);
+    end
+
+    // store writes of station 0 against the matcher's reads of the same station: a full
+    // frame delays the reads of the next one, and the frame after that starts 0 to 47
+    // cycles later, a whole frame period; the empty aborted frame between the sweeps
+    // moves the next station 0 to the other set of row registers
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      if (sweep == 1) begin
+        first = frame_n;
+        append_frame_copy(base + 4, 1);
+        drive_segments(frame_first[first], frame_last[first]);
+        wait_drained(100);
+      end
+      for (int delay = 0; delay < 48; delay++) begin
+        first = frame_n;
+        append_frame_copy(base, 1);
+        append_frame_copy(base + 1, 1);
+        append_frame_copy(base + 2, 1);
+        drive_segments(frame_first[first], frame_last[first + 1]);
+        wait_cycles(delay);
+        drive_segments(frame_first[first + 2], frame_last[first + 2]);
+        wait_drained(10);
+      end
+    end
+    gap_percent = saved_gap;
+
+    wait_drained(100);
+    check_records_complete("back_end");
+    check_idle("back_end");
+    framing = 0;
+    for (int f = base; f < frame_n; f++) if (!frame_good[f]) framing++;
+    expected[CNT_LOST] = 0;
+    expected[CNT_FRAMING] = 16'(framing);
+    expected[CNT_CLUSTER] = 0;
+    expected[CNT_POINT] = 0;
+    expected[CNT_TRACKS] = 16'(records_received - records_mark);
+    expected[CNT_FRAME_NUMBER] = 16'(frame_n);
+    check_counters(expected, 6'b111111, "back_end");
+  endtask
+
+  task automatic test_framing();
+    run_case("framing", 0);
+    test_back_end();
+  endtask
+
   task automatic test_overflow();
     int source;
     run_case("overflow", 0);
@@ -2078,10 +2395,10 @@ module murre_tfp_tb;
     power_on_reset();
     case (test_name)
       "normal": test_normal();
-      "ghost": run_case("ghost", 0);
+      "ghost": test_ghost();
       "gates": run_case("gates", 0);
       "random": test_random();
-      "framing": run_case("framing", 0);
+      "framing": test_framing();
       "overflow": test_overflow();
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
