@@ -33,7 +33,7 @@ define stage
 	  echo "$(2) $$(( $$(date +%s) - start )) s, THREADS=$(THREADS)" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: ci flow kit synth floorplan global_place scan_stitch place cts global_route detailed_route final gds views checks \
+.PHONY: ci flow kit synth floorplan global_place scan_stitch place cts global_route detailed_route eco final gds views checks \
   check_scan_flush check_reset_x check_withdrawn_sram check_targets test-checks bench early signoff \
   clean-flow FORCE
 
@@ -48,6 +48,7 @@ place: $(FLOW)/3_place.odb
 cts: $(FLOW)/4_cts.odb
 global_route: $(FLOW)/5_1_grt.odb
 detailed_route: $(FLOW)/5_2_drt.odb
+eco: $(FLOW)/5_3_eco.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
@@ -89,13 +90,16 @@ $(STAMPS)/4_cts: $(FLOW)/3_place.odb FORCE
 	@$(STAMP) $@ flow/cts.tcl flow/image.py $(STAGE_SOURCES) $(FLOW)/3_place.odb $(KIT)/manifest.txt
 
 $(STAMPS)/5_1_grt: $(FLOW)/4_cts.odb FORCE
-	@$(STAMP) $@ flow/grt.tcl flow/image.py $(STAGE_SOURCES) $(FLOW)/4_cts.odb
+	@$(STAMP) $@ flow/grt.tcl flow/image.py $(STAGE_SOURCES) $(FLOW)/4_cts.odb $(FLOW)/reports/channel_boxes.txt
 
 $(STAMPS)/5_2_drt: $(FLOW)/5_1_grt.odb FORCE
 	@$(STAMP) $@ flow/drt.tcl flow/load.tcl $(FLOW)/5_1_grt.odb
 
-$(STAMPS)/6_final: $(FLOW)/5_2_drt.odb FORCE
-	@$(STAMP) $@ flow/final.tcl $(STAGE_SOURCES) $(FLOW)/5_2_drt.odb
+$(STAMPS)/5_3_eco: $(FLOW)/5_2_drt.odb FORCE
+	@$(STAMP) $@ flow/eco_extract.tcl flow/eco.tcl $(STAGE_SOURCES) $(FLOW)/5_2_drt.odb
+
+$(STAMPS)/6_final: $(FLOW)/5_3_eco.odb FORCE
+	@$(STAMP) $@ flow/final.tcl $(STAGE_SOURCES) $(FLOW)/5_3_eco.odb
 
 $(STAMPS)/6_gds: $(FLOW)/6_final.odb FORCE
 	@$(STAMP) $@ flow/stream.py flow/image.py $(FLOW)/6_final.def $(KIT)/manifest.txt
@@ -153,6 +157,11 @@ $(FLOW)/5_1_grt.odb: $(STAMPS)/5_1_grt
 
 $(FLOW)/5_2_drt.odb: $(STAMPS)/5_2_drt
 	$(call stage,$(OPENROAD) flow/drt.tcl,5_2_drt)
+
+# last timing and electrical repairs on extracted parasitics, and the changed nets routed again
+$(FLOW)/5_3_eco.odb: $(STAMPS)/5_3_eco
+	$(call stage,$(OPENROAD) flow/eco_extract.tcl,5_3_eco_extract)
+	$(call stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
 
 # fill, final database and DEF, extracted timing, GDS
 $(FLOW)/6_final.odb: $(STAMPS)/6_final

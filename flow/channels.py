@@ -146,9 +146,10 @@ class Channel:
 
 
 def new_buffer(channel, tag):
+    # a net never takes an instance's name, which the netlist and SPEF could not tell apart
     index = len(channel.packed)
     inst = odb.dbInst_create(block, buffer_master, f"channel_{channel.group}_{tag}_{index}")
-    net = odb.dbNet_create(block, f"channel_{channel.group}_{tag}_{index}")
+    net = odb.dbNet_create(block, f"channel_{channel.group}_{tag}_net_{index}")
     return inst, net
 
 

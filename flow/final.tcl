@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
 
-load_corners $flow/5_2_drt.odb
+load_corners $flow/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints 0
 
@@ -18,10 +18,17 @@ write_def $flow/6_final.def
 write_verilog $flow/6_final.v
 
 # reports by corner on extracted parasitics
+# The kit's extraction rules are nominal. Capacitance is scaled 12% up for the slow corner and
+# 12% down for the fast one, as sign-off scales it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $flow/6_final.spef
-read_spef $flow/6_final.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $flow/6_final_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $flow/6_final_fast.spef
+read_spef -corner slow $flow/6_final_slow.spef
+read_spef -corner fast $flow/6_final_fast.spef
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
     > $flow/reports/final_setup_$corner.txt

@@ -60,6 +60,19 @@ if {$overflow_cells == 0} {
     set overflow_cells [llength [regexp -all -inline {violation type} [read $report]]]
     close $report
   }
+
+  # the repair's buffers can leave a few gcells over at a channel mouth, which a whole new route clears
+  if {$overflow_cells > 0} {
+    puts "incremental route leaves $overflow_cells gcells over capacity, so every net is routed again"
+    file delete -force $congestion
+    global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose
+    set overflow_cells 0
+    if {[file exists $congestion]} {
+      set report [open $congestion]
+      set overflow_cells [llength [regexp -all -inline {violation type} [read $report]]]
+      close $report
+    }
+  }
 }
 
 # antenna diodes on the global routes, once they fit

@@ -25,6 +25,20 @@ proc load_stage {odb} {
   source $kit/platform/setRC.tcl
 }
 
+# wire estimates of a routed database, with the capacitance of Metal2 to Metal5 taken from extraction
+# The platform gives Metal5 half the capacitance that the kit's extraction finds on this block's
+# routed nets. The values are the extracted capacitance per micron of 671 routed nets of run R09,
+# fitted layer by layer, times 1.12 for the slow corner. They serve only after routing, for nets
+# that an ECO changes: before routing they made repair add so many buffers that the channel mouths
+# overflowed (run R11).
+proc routed_wire_rc {} {
+  foreach {layer capacitance} {Metal2 1.75E-04 Metal3 1.90E-04 Metal4 2.11E-04 Metal5 2.01E-04} {
+    set_layer_rc -layer $layer -capacitance $capacitance
+  }
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.95E-04
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.95E-04
+}
+
 # slow and fast views of cells and memories, for the clock tree and every later stage
 proc load_corners {odb} {
   global kit

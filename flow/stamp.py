@@ -6,9 +6,12 @@ from pathlib import Path
 
 stamp, *items = sys.argv[1:]
 digest = hashlib.sha256()
+# a file counts by its name and content, not its folder, so that a copied flow folder stays current
 for item in items:
-    digest.update(item.encode())
-    if "=" not in item:
+    if "=" in item:
+        digest.update(item.encode())
+    else:
+        digest.update(Path(item).name.encode())
         digest.update(Path(item).read_bytes())
 
 stamp = Path(stamp)

@@ -34,7 +34,7 @@ damaged_fails() {
     grep -q "FAIL  pins on the top edge" $OUT/damaged.txt
 }
 
-step lock_design_bench_mutants signoff run signoff/murre_tfp.toml --only lock,design,bench,mutants --out $OUT/function
+step lock_design_bench_mutants_coverage signoff run signoff/murre_tfp.toml --only lock,design,bench,mutants,coverage --out $OUT/function
 step model /usr/bin/python3 -m pytest -q model
 step flow_to_placement make place THREADS=$THREADS
 step early signoff run signoff/murre_tfp.toml --early build/flow/3_place.odb --out $OUT/early

@@ -1,0 +1,200 @@
+source [file dirname [info script]]/load.tcl
+
+load_corners $flow/5_2_drt.odb
+routed_wire_rc
+set ::clock_tree_built 1
+read_constraints 0
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# cells and connections before the repair
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins {}
+foreach net [$block getNets] {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [$iterm getId]
+  }
+  dict set pins [$net getName] [lsort -integer $terms]
+}
+
+# edits and repair, then only new and resized cells are legalized
+global_route -start_incremental -allow_congestion
+
+# channel registers on a clock leaf of their own channel
+# The tree builder hangs a few registers of a bank channel on a buffer outside it, whose net has
+# to go round a bank, so those clock pins see slow edges and late arrivals. Each moves to the
+# nearest leaf of the same tree inside its channel that is under the fanout limit of 8.
+set dbu [$block getDbUnitsPerMicron]
+set channels {}
+foreach line [split [string trim [exec cat $flow/reports/channel_boxes.txt]] \n] {
+  lassign $line group x_min y_min x_max y_max
+  lappend channels [lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $dbu)}}]
+}
+proc channel_of {inst channels} {
+  lassign [$inst getLocation] x y
+  foreach box $channels {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+      return $box
+    }
+  }
+  return ""
+}
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [channel_of $inst $channels] ne ""} {
+    lappend leaves $inst
+  }
+}
+set moved_clocks 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [channel_of $inst $channels]
+  if {$box eq ""} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set source [clock_driver [$clock_pin getNet]]
+  if {$source eq "" || [channel_of $source $channels] eq $box} {
+    continue
+  }
+  set tree [regsub {^clkbuf_(leaf_)?[0-9_]*} [$source getName] {}]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    set net [[$leaf findITerm X] getNet]
+    if {[channel_of $leaf $channels] ne $box || [$net getITermCount] > 8 || \
+        [regsub {^clkbuf_(leaf_)?[0-9_]*} [$leaf getName] {}] ne $tree} {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "eco: no leaf with room in the channel of [$inst getName]"
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved_clocks
+}
+puts "eco: $moved_clocks channel registers moved to a leaf of their channel"
+
+# reset ports into their synchronizers
+# In shift mode test_mode takes the resets past the synchronizers, and each port is timed as data
+# into the first stage, whose clock comes late through the tree. The functional constraints of the
+# flow's repair never time these paths, so each gets a delay cell for its hold margin.
+foreach {port stage} {axi_aresetn u_axi_reset.stage1 rst_n u_core_reset_axi.stage1} {
+  set first_stage [get_pins -quiet "${stage}*/D"]
+  if {[llength $first_stage] != 1} {
+    error "no single first stage $stage behind $port"
+  }
+  set net [get_full_name [get_nets -of_objects $first_stage]]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $first_stage -buffer_name ${port}_hold \
+    -net_name ${port}_hold_net
+}
+# parasitics extracted from the routed database in a session of its own, since extraction
+# leaves wires that the router cannot read back (DRT-1010)
+# Placement estimates are set first, so that nets which the repair changes are estimated again
+# rather than left without parasitics. The edits above come before any parasitics are loaded,
+# since insert_buffer stops on the mixed state (EST-0104).
+estimate_parasitics -placement
+read_spef -corner slow $flow/eco_slow.spef
+read_spef -corner fast $flow/eco_fast.spef
+set out [open $flow/reports/eco_before.txt w]
+foreach corner {slow fast} {
+  puts $out [format "setup WNS, %-4s       %.3f ns" $corner [sta::worst_slack -max -scene $corner]]
+  puts $out [format "setup TNS, %-4s       %.3f ns" $corner [sta::total_negative_slack -max -scene $corner]]
+  puts $out [format "hold WNS, %-4s        %.3f ns" $corner [sta::worst_slack -min -scene $corner]]
+  puts $out [format "hold TNS, %-4s        %.3f ns" $corner [sta::total_negative_slack -min -scene $corner]]
+}
+close $out
+puts [exec cat $flow/reports/eco_before.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow/reports/eco_electrical_before.txt
+
+repair_design
+repair_timing -setup -hold -skip_buffer_removal -setup_margin 0.1 -hold_margin 0.02 -repair_tns 100 -verbose
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of every net whose pins changed or moved are routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set terms {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    lappend terms [$iterm getId]
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
+      set moved 1
+    }
+  }
+  set name [$net getName]
+  if {$moved || ![dict exists $pins $name] || [dict get $pins $name] ne [lsort -integer $terms]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "eco: [llength $changed] cells new or resized, $rerouted nets to route again"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $flow/reports/eco_drc.rpt -verbose 1
+
+# rerouted long nets can break the antenna rules again
+set antenna_nets [check_antennas -report_file $flow/reports/eco_antennas.txt]
+for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $flow/reports/eco_drc.rpt -verbose 1
+  set antenna_nets [check_antennas -report_file $flow/reports/eco_antennas.txt]
+}
+
+set report [open $flow/reports/eco_drc.rpt]
+set violations [llength [regexp -all -inline {violation type} [read $report]]]
+close $report
+
+# timing after the repair is judged on the extraction of the final stage
+set out [open $flow/reports/eco_summary.txt w]
+puts $out [format "cells new or resized  %d" [llength $changed]]
+puts $out [format "nets routed again     %d" $rerouted]
+puts $out [format "router violations     %d" $violations]
+puts $out [format "antenna nets          %d" $antenna_nets]
+close $out
+puts [exec cat $flow/reports/eco_summary.txt]
+
+write_db $flow/5_3_eco.odb
