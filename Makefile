@@ -96,7 +96,7 @@ $(STAMPS)/5_2_drt: $(FLOW)/5_1_grt.odb FORCE
 	@$(STAMP) $@ flow/drt.tcl flow/load.tcl $(FLOW)/5_1_grt.odb
 
 $(STAMPS)/5_3_eco: $(FLOW)/5_2_drt.odb FORCE
-	@$(STAMP) $@ flow/eco_extract.tcl flow/eco.tcl $(STAGE_SOURCES) $(FLOW)/5_2_drt.odb
+	@$(STAMP) $@ flow/eco_extract.tcl flow/eco.tcl flow/eco_antennas.tcl $(STAGE_SOURCES) $(FLOW)/5_2_drt.odb
 
 $(STAMPS)/6_final: $(FLOW)/5_3_eco.odb FORCE
 	@$(STAMP) $@ flow/final.tcl $(STAGE_SOURCES) $(FLOW)/5_3_eco.odb
@@ -162,6 +162,7 @@ $(FLOW)/5_2_drt.odb: $(STAMPS)/5_2_drt
 $(FLOW)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	$(call stage,$(OPENROAD) flow/eco_extract.tcl,5_3_eco_extract)
 	$(call stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
+	$(call stage,$(OPENROAD) flow/eco_antennas.tcl,5_3_eco_antennas)
 
 # fill, final database and DEF, extracted timing, GDS
 $(FLOW)/6_final.odb: $(STAMPS)/6_final

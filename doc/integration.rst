@@ -42,6 +42,11 @@ share.
 
 The SRAMs' VDDARRAY pins are joined to VDD inside the block.
 
+The abstract also carries supply pins where the Metal1 rails and the
+Metal5 straps meet the outline's edges, and the TopMetal1 straps reach up
+to 0.63 µm beyond the outline's top and bottom edges, where they cover the
+rails' via stacks (run R10). A neighbour must keep that clearance.
+
 Clocks and resets
 -----------------
 

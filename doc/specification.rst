@@ -307,10 +307,12 @@ mouth, because nothing can cross a bank vertically, and the placer does not
 see that. The flow therefore places every cell on a memory pin before global
 placement. A tie cell stands at each tied pin and each read-data register at
 its data pin, since the data outputs are rated for 64 fF, about 300 µm of
-wire. One buffer in the mouth serves every net that enters or leaves the
-channel: the write data, address and controls on the way in, and the output
-of each read-data register on the way out. The mask data passes a buffer at
-its pin and a second one in the mouth. Station 3's mouth is its left end,
+wire. One buffer just outside the mouth serves every net that enters or
+leaves the channel: the write data, address and controls on the way in, and
+the output of each read-data register on the way out. The mask data passes
+a buffer at its pin and a second one outside the mouth. The buffers stand
+outside, so that the trees of repair buffers on long nets run beside the
+column and not across it. Station 3's mouth is its left end,
 toward the matcher, and the mask channel's mouth is its left end. Soft
 blockages keep other logic out of the channels and out of the row band right
 of the mask channel's mouth, and the hit pins on the notch's top edge stand

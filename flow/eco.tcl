@@ -1,6 +1,8 @@
 source [file dirname [info script]]/load.tcl
 
-load_corners $flow/5_2_drt.odb
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_drt"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+load_corners $flow/$input.odb
 routed_wire_rc
 set ::clock_tree_built 1
 read_constraints 0
@@ -103,6 +105,9 @@ puts "eco: $moved_clocks channel registers moved to a leaf of their channel"
 # into the first stage, whose clock comes late through the tree. The functional constraints of the
 # flow's repair never time these paths, so each gets a delay cell for its hold margin.
 foreach {port stage} {axi_aresetn u_axi_reset.stage1 rst_n u_core_reset_axi.stage1} {
+  if {[$block findInst ${port}_hold] ne "NULL"} {
+    continue
+  }
   set first_stage [get_pins -quiet "${stage}*/D"]
   if {[llength $first_stage] != 1} {
     error "no single first stage $stage behind $port"
@@ -119,7 +124,7 @@ foreach {port stage} {axi_aresetn u_axi_reset.stage1 rst_n u_core_reset_axi.stag
 estimate_parasitics -placement
 read_spef -corner slow $flow/eco_slow.spef
 read_spef -corner fast $flow/eco_fast.spef
-set out [open $flow/reports/eco_before.txt w]
+set out [open $flow/reports/${output}_before.txt w]
 foreach corner {slow fast} {
   puts $out [format "setup WNS, %-4s       %.3f ns" $corner [sta::worst_slack -max -scene $corner]]
   puts $out [format "setup TNS, %-4s       %.3f ns" $corner [sta::total_negative_slack -max -scene $corner]]
@@ -127,8 +132,8 @@ foreach corner {slow fast} {
   puts $out [format "hold TNS, %-4s        %.3f ns" $corner [sta::total_negative_slack -min -scene $corner]]
 }
 close $out
-puts [exec cat $flow/reports/eco_before.txt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow/reports/eco_electrical_before.txt
+puts [exec cat $flow/reports/${output}_before.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow/reports/${output}_electrical_before.txt
 
 repair_design
 repair_timing -setup -hold -skip_buffer_removal -setup_margin 0.1 -hold_margin 0.02 -repair_tns 100 -verbose
@@ -174,27 +179,20 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $changed] cells new or resized, $rerouted nets to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $flow/reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $flow/reports/${output}_drc.rpt -verbose 1
+set antenna_nets [check_antennas -report_file $flow/reports/${output}_antennas.txt]
 
-# rerouted long nets can break the antenna rules again
-set antenna_nets [check_antennas -report_file $flow/reports/eco_antennas.txt]
-for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_route -output_drc $flow/reports/eco_drc.rpt -verbose 1
-  set antenna_nets [check_antennas -report_file $flow/reports/eco_antennas.txt]
-}
-
-set report [open $flow/reports/eco_drc.rpt]
+set report [open $flow/reports/${output}_drc.rpt]
 set violations [llength [regexp -all -inline {violation type} [read $report]]]
 close $report
 
 # timing after the repair is judged on the extraction of the final stage
-set out [open $flow/reports/eco_summary.txt w]
+set out [open $flow/reports/${output}_summary.txt w]
 puts $out [format "cells new or resized  %d" [llength $changed]]
 puts $out [format "nets routed again     %d" $rerouted]
 puts $out [format "router violations     %d" $violations]
 puts $out [format "antenna nets          %d" $antenna_nets]
 close $out
-puts [exec cat $flow/reports/eco_summary.txt]
+puts [exec cat $flow/reports/${output}_summary.txt]
 
-write_db $flow/5_3_eco.odb
+write_db $flow/${output}_routed.odb

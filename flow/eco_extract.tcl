@@ -1,6 +1,8 @@
 source [file dirname [info script]]/load.tcl
 
-load_corners $flow/5_2_drt.odb
+# a first round starts from the detailed route, a second from the first round
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_drt"}]
+load_corners $flow/$input.odb
 
 # The kit's extraction rules are nominal. Capacitance is scaled 12% up for the slow corner and
 # 12% down for the fast one, as sign-off scales it.

@@ -98,3 +98,33 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - not run
      -
      - :doc:`r07_sealed_channels`
+   * - R09
+     - d54c852 with a first ECO stage
+     - GDS, sign-off in full
+     - −1.183
+     - −236.9
+     - −0.038 (shift, fast)
+     - 0
+     - 167,605 (M1.b, M1.e)
+     - 948,782
+     - :doc:`r09_first_full_pass`
+   * - R10
+     - this record's commit
+     - GDS, ECO, sign-off in full
+     - −0.597
+     - −4.59
+     - +0.029 (fast)
+     - 0
+     - 0
+     - 953,939
+     - :doc:`r10_eco`
+   * - R11
+     - 96697f7 with fitted estimates before routing, not kept
+     - global route, failed
+     - −0.612
+     - −1.891
+     - −0.067 (fast)
+     - 86 (first route, Metal3 at 0.25 in the channels)
+     - not run
+     - 955,218
+     - :doc:`r11_fitted_estimates`

@@ -1,0 +1,27 @@
+source [file dirname [info script]]/load.tcl
+
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+load_stage $flow/${output}_routed.odb
+
+# Rerouted long nets can break the antenna rules again. Diodes go in on the detailed routes in a
+# session of its own, since in the ECO's session the router stopped on the incremental global
+# routes (DRT-0352).
+set antenna_nets [check_antennas -report_file $flow/reports/${output}_antennas_first.txt]
+if {$antenna_nets > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $flow/reports/${output}_antenna_drc.rpt -verbose 1
+}
+set antenna_nets [check_antennas -report_file $flow/reports/${output}_antennas.txt]
+
+set violations 0
+if {[file exists $flow/reports/${output}_antenna_drc.rpt]} {
+  set report [open $flow/reports/${output}_antenna_drc.rpt]
+  set violations [llength [regexp -all -inline {violation type} [read $report]]]
+  close $report
+}
+set out [open $flow/reports/${output}_summary.txt a]
+puts $out [format "after the diodes: router violations %d, antenna nets %d" $violations $antenna_nets]
+close $out
+puts [exec cat $flow/reports/${output}_summary.txt]
+
+write_db $flow/$output.odb

@@ -8,75 +8,106 @@ matches and resolves entry and exit tracks into 64-bit records. It is one
 flat block, `murre_tfp`, on IHP SG13G2 at 117.5 MHz, with ten SRAM macros
 inside an L-shaped outline. Software reaches it over AXI4-Lite.
 
-![layout after the clock trees](runs/r04_cts.png)
+![layout of run R10](runs/r10_final.png)
 
-The block is **not signed off**. It is placed with timing met at the slow
-corner and has both clock trees built with setup and hold met at the slow
-and fast corners, but global routing does not converge yet (run R05), so
-there is no routed database, GDS or sign-off run. Figures below come from
-commit b7d7bee (placement) and e7640c4 (clock trees), as each row names.
+The block is **not signed off**. It is routed to GDS with hand-off views,
+and the whole sign-off has run on it in both modes at every corner (run
+R10), but setup at the slow corner and several layout checks still miss;
+each miss is a row of `signoff/pending`. The RTL is frozen at commit
+7d70629; later RTL changes need a reason from a report, a review or a
+failing test. The outline is the L with corners (0, 0), (1337.76, 0),
+(1337.76, 737.1), (2229.6, 737.1), (2229.6, 1640.52) and (0, 1640.52) µm,
+a bounding box of 2229.6 x 1640.52 µm and 3,000,328 µm² of area. Figures below come from the runs that each row names; R10 was made
+by the flow files committed with its record.
 
 ## Targets and results
 
 | Target | Goal | Result | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns (117.5 MHz) | placed slow-corner WNS +0.206 ns, TNS 0 | R03 |
-| AXI clock | 17.02 ns, clk / 2 | timed with clk as related clocks | R03 |
-| Setup and hold after the clock trees, slow and fast | no violation | setup +0.040 / +2.740 ns, hold +0.048 / +0.044 ns (flow estimate) | R04 |
-| Clock trees balanced at the registers | within 100 ps | 20 ps slow, 96 ps fast | R04 |
-| SRAM clock ahead of its registers | 0.5 to 1 ns | 0.68 to 0.86 ns slow | R04 |
-| Global route overflow | 0 | 17,171 | R05 |
-| Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | bench at f6c9f1e, test=workload |
-| Back-end cycles per four-proton frame | at most 48 | 44 | bench at f6c9f1e, test=workload |
-| Lost frames, sustained workload | 0 | 0 | bench at f6c9f1e, test=workload |
-| Store read, address register to operand | 3 cycles | seen only through the latency's 2P term at the ports; a scratch unit bench of store and matcher, not kept, measured 3 on every read | bench at f6c9f1e |
-| Cells, buffers and ties aside | about 31,000, ceiling 93,000 | 53,255 | R03 |
-| Starting utilization of the L | 53% | 52.9% | R03 |
-| Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent in the final netlist and GDS | absent from the kit copy, so it cannot be instantiated; the search of the final netlist and GDS is not written yet | `make kit` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 control | CI test command at f6c9f1e |
-| Line and branch coverage | 90% | pass (not yet part of CI) | signoff --only coverage at 88e1032 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Setup and hold after routing, both modes, all corners | no violation | not measured yet | |
-| DRC, LVS | clean | not run yet | |
+| Core clock, setup at every corner, both modes | 8.51 ns (117.5 MHz), no violation | slow func WNS −0.597 ns, 25 endpoints, TNS −4.59 ns; typ, fast and shift pass | R10, sign-off |
+| Hold, both modes, every corner | no violation | pass (worst +0.029 ns, fast) | R10, sign-off |
+| AXI clock | 17.02 ns, clk / 2 | timed with clk as related clocks, passes | R10, sign-off |
+| Clock trees balanced at the registers | within 100 ps | −68 ps slow, −27 ps fast | R10, `make checks` |
+| Clock port skew | at most 0.5 ns | 0.702 ns at one scan-out flop | R10, sign-off |
+| SRAM clock ahead of its registers | 0.5 to 1 ns | 0.66 to 1.43 ns slow; stations 1 and 2 over | R10, `make checks` |
+| Global route overflow | 0 | 0 | R08, R10 |
+| DRC, LVS | clean, no waiver | DRC: no marker (density not checked by the deck); LVS: clean, SRAMs as black boxes | R10, sign-off |
+| Antenna | no net over the rule | 1 net (ratio 250 against 200) | R10, sign-off |
+| Slew, capacitance | within Liberty limits | 50 pins over slew, 11 over capacitance, slow | R10, sign-off |
+| Static IR drop, sustained workload | within the limit | 0.136% (1.63 mV) against 3%, fed at the chip's TopMetal2 crossings | R10, sign-off |
+| Power, sustained workload | reported | 49.1 mW (SRAMs 15.0, clock trees 14.5) | R10, sign-off |
+| Equivalence with the synthesized netlist | proved | pass | R10, sign-off |
+| Final netlist against the RTL | proved | 188 register points unmatched or not proved (array names) | R10, sign-off |
+| Gate-level bench, synthesized and final netlists | pass | pass | R10, sign-off |
+| Scan flush, 16 chains | every bit after the chain's length | pass (5,551 flops) | R10, `make checks` |
+| No control output unknown after reset (Icarus, four-state) | none | none of 14 | R10, `make checks` |
+| Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent in the netlists and GDS | absent | R10, `make checks` |
+| Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | R10, sign-off bench |
+| Back-end cycles per four-proton frame | at most 48 | 44 | R10, sign-off bench |
+| Lost frames, sustained workload | 0 | 0 | R10, sign-off bench |
+| Line and branch coverage | 90% | 100% and 100%, no exclusion | R10, sign-off; in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control | R10, sign-off; in CI |
+| Cells of the synthesized netlist, buffers and ties aside | about 31,000, ceiling 62,000 | 52,829 logic cells (R03 count by unit: 53,255) | R10, sign-off size |
+| Starting utilization of the L | 53% | 52.9% | R10, `make checks` |
+| Placed cells over the L | reported | 60.0% (953,939 µm² of cells, 70,548 cells) | R10 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the reference model and its cases, the
-full RTL of every unit at `PAIR_WIDTH` = 4, the top-level testbench (twelve
-runs, all passing, mutants over the bar), the constraints for `func` and
-`shift`, and the flow through legal placement, scan stitching and both clock
-trees.
+Closed: the specification (`doc/`), the reference model and its cases,
+the RTL (frozen at 7d70629), the testbench (twelve runs, 100% of lines and
+branches, mutants over the bar), the constraints for `func` and `shift`,
+the whole flow from synthesis to GDS and the hand-off views under make,
+and the project's own checks. In the sign-off run of R10, DRC, LVS,
+equivalence, gate-level simulation, crossings, structure, power, IR drop,
+the power grid, routing, hold in both modes at every corner and setup at
+the typical and fast corners pass.
 
-Open: global routing, which overflows where signals must cross the SRAMs
-vertically (R05 gives the cause; a first floorplan trial, R06, made it
-worse and showed that the banks' tie cells and the shared row-write bus
-must be kept at the channels), and
-everything after it: detailed routing, GDS, the hand-off views, the full
-sign-off run in both modes, gate-level simulation, equivalence, power and IR
-drop, DRC and LVS, and the project's own scripts for scan flush, four-state
-reset, the withdrawn-SRAM search and the clock targets. Each is a row in
-`signoff/pending`. Coverage passed when last run but joins CI only at RTL
-freeze. The run table in `runs/runs.rst` has every run so far.
+Open, each a row of `signoff/pending` with its figure:
+
+- setup at the slow corner: −0.597 ns on 25 endpoints after one ECO
+  round. Trial rounds two and three on the same database reached −0.280
+  and −0.251 ns by the flow's own extraction; they are not in the
+  Makefile yet and have not been through sign-off;
+- slew on 50 pins and capacitance on 11 at the slow corner, mostly the
+  shared write-data nets that one register drives to four channel mouths;
+- one antenna net (ratio 250 against 200);
+- the port skew of one scan-out flop in station 1's channel (0.702 ns
+  against 0.5), and the early SRAM clock of stations 1 and 2 (up to
+  1.43 ns against 0.5 to 1.0 ns): the clk tree reaches those channels late;
+- the rtl check: synthesis named the track builder's array registers
+  apart from the RTL, so 188 register points are not matched by name;
+  equivalence with the synthesized netlist and the gate-level bench pass;
+- the record check, which waits for a passing run.
+
+The run table in `runs/runs.rst` has every run. Sign-off's DRC deck does
+not check density, and the SRAMs are black boxes in DRC and LVS.
 
 ## Using the repository
 
 Tools needed on the machine: the `signoff` command (the project's sign-off),
-OpenROAD and OpenSTA, Yosys with read_slang, Verilator, KLayout, Python 3
-with pytest, GNU make, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing
-from the kit is committed: `make kit` copies the memory library into
+OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog,
+KLayout with its Python module (`$PYTHON_EXE`), Python 3 with pytest, GNU
+make, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing from
+the kit is committed: `make kit` copies the memory library into
 `build/kit`, without the withdrawn 512x64 shape.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the model's tests, the flow through legal placement (global placement, scan stitching, timing repair), `signoff run --early` on the placed database, and the floorplan check (also on a damaged copy, which must fail) |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the model's tests, the flow through legal placement, `signoff run --early` on the placed database, and the floorplan check (also on a damaged copy, which must fail) |
 | `make place` | synthesis to legal placement in `build/flow` |
-| `make flow` | the whole flow to `build/flow/6_final.gds` |
-| `make signoff` | the whole flow from a clean checkout, then the full sign-off run |
+| `make flow` | the whole flow to `build/flow/6_final.gds` and the hand-off views in `build/flow/views` |
+| `make signoff` | the whole flow from a clean checkout, the views, `signoff run` in full and the project's own checks |
+| `make checks` | the project's own checks on the final design: scan flush, four-state reset, withdrawn SRAM, outline and clock targets |
+| `make test-checks` | each own check on the final design and on damaged copies, which must fail |
 | `make bench` | sign-off's bench check alone |
 | `python3 model/gen_cases.py` | writes the test cases into `tests/cases` |
 
 `THREADS` (1 to 8, default 4) pins the thread count of every OpenROAD step,
-so runs repeat exactly.
+so runs repeat exactly. The flow's stages, in order: synthesis, floorplan
+(outline, macros, pins, scan flops, memory channels, power grid), global
+placement, scan stitching, placement with repair, clock trees, global route
+with repair, detailed route, ECO on extracted parasitics, final (fill and
+extraction), GDS, views.
 
 ## Layout of the repository
 
@@ -85,9 +116,9 @@ so runs repeat exactly.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench |
 | `model/` | the Python reference model and the case generator |
-| `tests/` | generated cases, and the damaged-floorplan input |
+| `tests/` | generated cases, hand-written inputs of the own checks, and the scripts that damage inputs |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/`, `scripts/` | the OpenROAD and Yosys stages, the kit set-up and the project's checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits, the feed points and the pending list |
 | `doc/` | the specification, interface, constraints, integration notes, model, testbench and review table |
 | `runs/` | the run table and a record of each run that decided something |
