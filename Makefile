@@ -48,7 +48,7 @@ place: $(FLOW)/3_place.odb
 cts: $(FLOW)/4_cts.odb
 global_route: $(FLOW)/5_1_grt.odb
 detailed_route: $(FLOW)/5_2_drt.odb
-eco: $(FLOW)/5_3_eco.odb
+eco: $(FLOW)/5_5_eco.odb
 final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
@@ -95,11 +95,19 @@ $(STAMPS)/5_1_grt: $(FLOW)/4_cts.odb FORCE
 $(STAMPS)/5_2_drt: $(FLOW)/5_1_grt.odb FORCE
 	@$(STAMP) $@ flow/drt.tcl flow/load.tcl $(FLOW)/5_1_grt.odb
 
-$(STAMPS)/5_3_eco: $(FLOW)/5_2_drt.odb FORCE
-	@$(STAMP) $@ flow/eco_extract.tcl flow/eco.tcl flow/eco_antennas.tcl $(STAGE_SOURCES) $(FLOW)/5_2_drt.odb
+ECO_SOURCES := flow/eco_extract.tcl flow/eco.tcl flow/eco_antennas.tcl $(STAGE_SOURCES)
 
-$(STAMPS)/6_final: $(FLOW)/5_3_eco.odb FORCE
-	@$(STAMP) $@ flow/final.tcl $(STAGE_SOURCES) $(FLOW)/5_3_eco.odb
+$(STAMPS)/5_3_eco: $(FLOW)/5_2_drt.odb FORCE
+	@$(STAMP) $@ $(ECO_SOURCES) $(FLOW)/5_2_drt.odb
+
+$(STAMPS)/5_4_eco: $(FLOW)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(ECO_SOURCES) $(FLOW)/5_3_eco.odb
+
+$(STAMPS)/5_5_eco: $(FLOW)/5_4_eco.odb FORCE
+	@$(STAMP) $@ $(ECO_SOURCES) $(FLOW)/5_4_eco.odb
+
+$(STAMPS)/6_final: $(FLOW)/5_5_eco.odb FORCE
+	@$(STAMP) $@ flow/final.tcl $(STAGE_SOURCES) $(FLOW)/5_5_eco.odb
 
 $(STAMPS)/6_gds: $(FLOW)/6_final.odb FORCE
 	@$(STAMP) $@ flow/stream.py flow/image.py $(FLOW)/6_final.def $(KIT)/manifest.txt
@@ -159,10 +167,22 @@ $(FLOW)/5_2_drt.odb: $(STAMPS)/5_2_drt
 	$(call stage,$(OPENROAD) flow/drt.tcl,5_2_drt)
 
 # last timing and electrical repairs on extracted parasitics, and the changed nets routed again
+# Three rounds, since each round's repair sees the nets that the round before changed only as
+# estimates: run R10 ended one round at -0.597 ns, two and three reached -0.280 and -0.251 ns.
 $(FLOW)/5_3_eco.odb: $(STAMPS)/5_3_eco
-	$(call stage,$(OPENROAD) flow/eco_extract.tcl,5_3_eco_extract)
-	$(call stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
-	$(call stage,$(OPENROAD) flow/eco_antennas.tcl,5_3_eco_antennas)
+	$(call stage,ECO_INPUT=5_2_drt $(OPENROAD) flow/eco_extract.tcl,5_3_eco_extract)
+	$(call stage,ECO_INPUT=5_2_drt ECO_OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl,5_3_eco)
+	$(call stage,ECO_OUTPUT=5_3_eco $(OPENROAD) flow/eco_antennas.tcl,5_3_eco_antennas)
+
+$(FLOW)/5_4_eco.odb: $(STAMPS)/5_4_eco
+	$(call stage,ECO_INPUT=5_3_eco $(OPENROAD) flow/eco_extract.tcl,5_4_eco_extract)
+	$(call stage,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl,5_4_eco)
+	$(call stage,ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco_antennas.tcl,5_4_eco_antennas)
+
+$(FLOW)/5_5_eco.odb: $(STAMPS)/5_5_eco
+	$(call stage,ECO_INPUT=5_4_eco $(OPENROAD) flow/eco_extract.tcl,5_5_eco_extract)
+	$(call stage,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(OPENROAD) flow/eco.tcl,5_5_eco)
+	$(call stage,ECO_OUTPUT=5_5_eco $(OPENROAD) flow/eco_antennas.tcl,5_5_eco_antennas)
 
 # fill, final database and DEF, extracted timing, GDS
 $(FLOW)/6_final.odb: $(STAMPS)/6_final

@@ -128,3 +128,23 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - not run
      - 955,218
      - :doc:`r11_fitted_estimates`
+   * - R12
+     - R10's database, second ECO round
+     - final, flow's extraction only
+     - −0.280
+     - −1.677
+     - +0.023 (fast)
+     - 0
+     - not run
+     -
+     - :doc:`r13_eco_rounds`
+   * - R13
+     - R10's database, second and third ECO rounds; this record's commit rebuilds it
+     - GDS, sign-off in full
+     - −0.251
+     - −0.453
+     - +0.029 (fast)
+     - 0
+     - 0
+     - 954,719
+     - :doc:`r13_eco_rounds`
