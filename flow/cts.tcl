@@ -270,6 +270,77 @@ dict for {group root} $channel_roots {
 detailed_placement
 estimate_parasitics -placement
 
+# each pair of facing memories on a buffer of its own between their clock pins, and that buffer
+# on the tap that best matches the pair's target and lies nearest, one pair to a tap
+# A station's banks lead the registers of their own channel, the mask banks the tree's mean. The
+# channel trees and their delay chains are balanced already, so no memory hangs on them. Four
+# memories on one tap 700 um away had clock slews of 0.86 ns at the fast corner, against their
+# limit of 0.38 ns (run R15). The buffer and the wires add about 0.25 ns, and 0.1 ns off the
+# target weighs as much as 200 um. The pairs are hung before the leaves are trimmed, since a
+# pair's wire slows every leaf below its tap (run R18: the leaves below the taps of stations 0
+# and 2 came 0.27 ns late at the tree).
+set memory_offset 0.75e-9
+set taps [lmap tap [clk_taps] {expr {[string match clk_station_* [[lindex $tap 0] getName]] ? [continue] : $tap}}]
+set pairs {}
+foreach {iterm net} $memory_clocks {
+  set memory [[$iterm getInst] getName]
+  if {[regexp {u_bank_(\d+)_\d+} $memory -> station]} {
+    dict lappend pairs station_$station $iterm
+  } elseif {[regexp {u_mask} $memory]} {
+    dict lappend pairs mask $iterm
+  } else {
+    error "memory $memory belongs to no pair"
+  }
+}
+set memory_report {}
+dict for {pair iterms} $pairs {
+  if {[dict exists $channel_registers $pair]} {
+    set target [expr {[pins_mean [dict get $channel_registers $pair] slow] - $memory_offset}]
+  } else {
+    set target [expr {[mean_arrival clk slow] - $memory_offset}]
+  }
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
+  }
+  set best ""
+  set best_score 1e12
+  foreach tap $taps {
+    lassign $tap tap_net arrival tap_x tap_y
+    set distance [distance_um $tap_x $tap_y $x $y]
+    if {[$tap_net getITermCount] > 7} {
+      continue
+    }
+    set score [expr {abs($arrival + 0.25e-9 - $target) / 0.1e-9 + $distance / 200.0}]
+    if {$score < $best_score} {
+      set best $tap_net
+      set best_score $score
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no clk tap with room for the $pair memories"
+  }
+  set taps [lmap tap $taps {expr {[lindex $tap 0] eq $best ? [continue] : $tap}}]
+  foreach iterm $iterms {
+    $iterm connect $best
+  }
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$best getName] \
+    -load_pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/A_CLK"}] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clk_memory_$pair -net_name clk_memory_${pair}_net
+  set buffer [driver_of [lindex $iterms 0]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  foreach iterm $iterms {
+    lappend memory_report [[$iterm getInst] getName] [$best getName] $best_distance
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # leaves more than 0.15 ns from the clk mean brought in: an early leaf behind delay buffers, a late
 # leaf of the free tree on an earlier tap
 # The tree builder balances gated branches and clusters at the edges of the block only coarsely
@@ -386,81 +457,12 @@ for {set round 0} {$round < 10} {incr round} {
   set location [list [expr {[[$port getBBox] xMin] / double($dbu)}] [expr {[[$port getBBox] yMin] / double($dbu)}]]
   for {set count [expr {max(1, int(abs($apart) / 0.16e-9))}]} {$count > 0} {incr count -1} {
     insert_buffer -buffer_cell sg13g2_buf_2 -net [[$port getNet] getName] -location $location \
-      -buffer_name ${root}_delay_$inserted -net_name ${root}_delay_$inserted
+      -buffer_name ${root}_delay_$inserted -net_name ${root}_delay_${inserted}_net
     incr inserted
   }
   detailed_placement
   estimate_parasitics -placement
 }
-
-# each pair of facing memories on a buffer of its own between their clock pins, and that buffer
-# on the tap that best matches the pair's target and lies nearest, one pair to a tap
-# A station's banks lead the registers of their own channel, the mask banks the tree's mean. The
-# channel trees and their delay chains are balanced already, so no memory hangs on them. Four
-# memories on one tap 700 um away had clock slews of 0.86 ns at the fast corner, against their
-# limit of 0.38 ns (run R15). The buffer and the wires add about 0.25 ns, and 0.1 ns off the
-# target weighs as much as 200 um.
-set memory_offset 0.75e-9
-set taps [lmap tap [clk_taps] {expr {[string match clk_station_* [[lindex $tap 0] getName]] ? [continue] : $tap}}]
-set pairs {}
-foreach {iterm net} $memory_clocks {
-  set memory [[$iterm getInst] getName]
-  if {[regexp {u_bank_(\d+)_\d+} $memory -> station]} {
-    dict lappend pairs station_$station $iterm
-  } elseif {[regexp {u_mask} $memory]} {
-    dict lappend pairs mask $iterm
-  } else {
-    error "memory $memory belongs to no pair"
-  }
-}
-set memory_report {}
-dict for {pair iterms} $pairs {
-  if {[dict exists $channel_registers $pair]} {
-    set target [expr {[pins_mean [dict get $channel_registers $pair] slow] - $memory_offset}]
-  } else {
-    set target [expr {[mean_arrival clk slow] - $memory_offset}]
-  }
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
-  }
-  set best ""
-  set best_score 1e12
-  foreach tap $taps {
-    lassign $tap tap_net arrival tap_x tap_y
-    if {[$tap_net getITermCount] > 7} {
-      continue
-    }
-    set distance [distance_um $tap_x $tap_y $x $y]
-    set score [expr {abs($arrival + 0.25e-9 - $target) / 0.1e-9 + $distance / 200.0}]
-    if {$score < $best_score} {
-      set best $tap_net
-      set best_score $score
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no clk tap with room for the $pair memories"
-  }
-  set taps [lmap tap $taps {expr {[lindex $tap 0] eq $best ? [continue] : $tap}}]
-  foreach iterm $iterms {
-    $iterm connect $best
-  }
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [$best getName] \
-    -load_pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/A_CLK"}] \
-    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clk_memory_$pair -net_name clk_memory_${pair}_net
-  set buffer [driver_of [lindex $iterms 0]]
-  [[$buffer findITerm X] getNet] setSigType CLOCK
-  foreach iterm $iterms {
-    lappend memory_report [[$iterm getInst] getName] [$best getName] $best_distance
-  }
-}
-detailed_placement
-estimate_parasitics -placement
 
 # port budgets against the built tree, then repair at both corners
 set ::clock_tree_built 1

@@ -100,6 +100,30 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $moved_clocks channel registers moved to a leaf of their channel"
 
+# clock trim planned from the extraction of this round's input
+set trim_plan $flow/${input}_clock_trim.txt
+if {![file exists $trim_plan]} {
+  error "no clock trim plan $trim_plan"
+}
+set trimmed 0
+foreach line [split [string trim [exec cat $trim_plan]] \n] {
+  lassign $line leaf_name count
+  set leaf [$block findInst $leaf_name]
+  if {$leaf eq "NULL"} {
+    error "clock trim: no leaf buffer $leaf_name"
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  for {} {$count > 0} {incr count -1} {
+    set name clk_${output}_trim_$trimmed
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [[[$leaf findITerm A] getNet] getName] \
+      -load_pins [list [sta::find_pin [$leaf getName]/A]] -location [list [expr {$leaf_x / double($dbu)}] \
+      [expr {$leaf_y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+    [[[clock_driver [[$leaf findITerm A] getNet]] findITerm X] getNet] setSigType CLOCK
+    incr trimmed
+  }
+}
+puts "eco: $trimmed clock trim buffers ahead of early leaves"
+
 # reset ports into their synchronizers
 # In shift mode test_mode takes the resets past the synchronizers, and each port is timed as data
 # into the first stage, whose clock comes late through the tree. The functional constraints of the

@@ -13,8 +13,9 @@ foreach net {VDD VSS} {
 }
 
 # a net never shares an instance's name, which the netlist and SPEF could not tell apart
-# insert_buffer adds the same number to a buffer and its net, and the clock tree's delay chains were
-# given the same name for both (run R18).
+# insert_buffer adds the same number to a buffer and its net, and until run R19 the clock tree's delay
+# chains were given the same name for both, which left the SPEF's pins ambiguous. The tree now names
+# them apart, and this stays as a guard.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
