@@ -54,6 +54,17 @@ proc clock_driver {net} {
   }
   return ""
 }
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  set scale [expr {[llength $iterms] * double($::dbu)}]
+  return [list [expr {$x / $scale}] [expr {$y / $scale}]]
+}
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]] && [channel_of $inst $channels] ne ""} {
@@ -107,22 +118,33 @@ if {![file exists $trim_plan]} {
 }
 set trimmed 0
 foreach line [split [string trim [exec cat $trim_plan]] \n] {
-  lassign $line leaf_name count
-  set leaf [$block findInst $leaf_name]
-  if {$leaf eq "NULL"} {
-    error "clock trim: no leaf buffer $leaf_name"
+  lassign $line net_name count
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "clock trim: no net $net_name"
   }
-  lassign [$leaf getLocation] leaf_x leaf_y
-  for {} {$count > 0} {incr count -1} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match *lgcp* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  lassign [centre_of $registers] x y
+  set loads [lmap iterm $registers {sta::find_pin "[[$iterm getInst] getName]/CLK"}]
+  set load [lindex $registers 0]
+  for {set stage 0} {$stage < $count} {incr stage} {
     set name clk_${output}_trim_$trimmed
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [[[$leaf findITerm A] getNet] getName] \
-      -load_pins [list [sta::find_pin [$leaf getName]/A]] -location [list [expr {$leaf_x / double($dbu)}] \
-      [expr {$leaf_y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
-    [[[clock_driver [[$leaf findITerm A] getNet]] findITerm X] getNet] setSigType CLOCK
+    insert_buffer -buffer_cell [expr {$stage == 0 ? "sg13g2_buf_4" : "sg13g2_buf_2"}] -net $net_name -load_pins $loads \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set buffer [clock_driver [$load getNet]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    set load [$buffer findITerm A]
+    set loads [list [sta::find_pin [$buffer getName]/A]]
     incr trimmed
   }
 }
-puts "eco: $trimmed clock trim buffers ahead of early leaves"
+puts "eco: $trimmed clock trim buffers ahead of early registers"
 
 # reset ports into their synchronizers
 # In shift mode test_mode takes the resets past the synchronizers, and each port is timed as data

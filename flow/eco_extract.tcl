@@ -16,9 +16,11 @@ write_spef $flow/eco_fast.spef
 # clk leaves far ahead of the latest register, for the round's clock trim
 # The tree is balanced on placement estimates, and the routed clock wires run slower than those by
 # 0.03 to 0.3 ns depending on the region (run R18), so the registers' arrivals spread wider after
-# routing than at the tree. Each leaf whose earliest register lies more than 0.38 ns ahead of the
-# latest register at the slow corner gets delay buffers ahead of its buffer in the next round, as
-# long as none of its registers passes the latest. A buffer adds about 0.09 ns there.
+# routing than at the tree. The registers of each clock net whose earliest lies more than 0.38 ns
+# ahead of the latest register at the slow corner move behind delay buffers in the next round, as
+# long as none of them passes the latest. Only the registers move, since a leaf net can also feed
+# the buffers of other leaves. The first buffer, a buf_4 over the registers, is taken at 0.13 ns
+# and each buf_2 ahead of it at 0.09 ns.
 read_spef -corner slow $flow/eco_slow.spef
 set ::clock_tree_built 1
 read_constraints 0
@@ -28,7 +30,8 @@ dict for {pin corners} $pins {
   set net [[sta::sta_to_db_pin $pin] getNet]
   dict lappend leaves [$net getName] [dict get $corners slow]
 }
-set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+set all [concat {*}[dict values $leaves]]
+set latest [tcl::mathfunc::max {*}$all]
 set floor [expr {$latest - 0.38e-9}]
 set plan [open $flow/${input}_clock_trim.txt w]
 set planned 0
@@ -37,22 +40,17 @@ dict for {net_name times} $leaves {
   if {$earliest >= $floor} {
     continue
   }
-  set driver ""
-  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+  set need [expr {$latest - 0.3e-9 - $earliest}]
+  set room [expr {$latest - 0.02e-9 - [tcl::mathfunc::max {*}$times]}]
+  set count 0
+  while {$count < 5 && 0.13e-9 + $count * 0.09e-9 <= min($need, $room)} {
+    incr count
   }
-  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set room [expr {$latest - [tcl::mathfunc::max {*}$times]}]
-  set count [expr {min(4, int(ceil(($floor + 0.05e-9 - $earliest) / 0.09e-9)), int($room / 0.09e-9))}]
   if {$count > 0} {
-    puts $plan [list [$driver getName] $count]
+    puts $plan [list $net_name $count]
     incr planned
   }
 }
 close $plan
-puts [format "clk registers from %.3f to %.3f ns at the slow corner, %d leaves to delay" \
-  [expr {[tcl::mathfunc::min {*}[concat {*}[dict values $leaves]]] * 1e9}] [expr {$latest * 1e9}] $planned]
+puts [format "clk registers from %.3f to %.3f ns at the slow corner, %d clock nets to delay" \
+  [expr {[tcl::mathfunc::min {*}$all] * 1e9}] [expr {$latest * 1e9}] $planned]
