@@ -89,6 +89,57 @@ foreach line [split $violators \n] {
   }
 }
 
+# register clock pins with slow edges, each behind a buffer part way along its wire
+# Sign-off holds every register's clock pin to 150 ps at the typical corner. The tree builder hangs
+# a few registers straight on a branch net far from its buffer (run R21: u_builder.gate_scat[1],
+# 385 um from a level-5 buffer, 261 ps slow, 190 ps typical). Over the slowest clock pins of R21 the
+# slow corner's slew was 1.38 to 1.61 times the typical one, so 200 ps at the slow corner keeps a
+# pin under 150 ps at typical. The flow loads the slow and fast corners, and the larger slew is the
+# slow one.
+set slow_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set iterm [$inst findITerm CLK]
+  if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]] || $iterm eq "NULL" || \
+      [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > 0.200} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock pin [$inst getName]/CLK has no driver"
+    }
+    lappend slow_clock_pins [list $pin $iterm [$driver getLocation] [$inst getLocation]]
+    puts [format "eco_last: clock pin %s/CLK at %.0f ps slow, driven by %s" [$inst getName] [expr {$slew * 1000}] \
+      [$driver getName]]
+  }
+}
+# where a point along the wire falls on a memory, the buffer moves on towards the register
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend memories [list [expr {[$box xMin] - 4000}] [expr {[$box yMin] - 4000}] [expr {[$box xMax] + 4000}] \
+      [expr {[$box yMax] + 4000}]]
+  }
+}
+proc on_memory {x y memories} {
+  foreach box $memories {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # hold at the registers behind input ports, with a delay cell on the register's data pin
 # The budgets count from the clock's mean arrival in the flow and from the early arrival of the
 # register nearest the mean at sign-off, which leaves an input's hold up to 0.1 ns worse there
@@ -111,6 +162,32 @@ foreach {net_name location} $buffered {
   insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
     [expr {$y / double([$block getDbUnitsPerMicron])}]] -buffer_name last_buffer_$extra -net_name last_buffer_net_$extra
   puts "eco_last: buffer on $net_name"
+}
+set clock_buffers 0
+foreach entry $slow_clock_pins {
+  lassign $entry pin iterm from to
+  lassign $from driver_x driver_y
+  lassign $to x y
+  foreach share {0.5 0.6 0.7 0.8 0.9 1.0} {
+    set buffer_x [expr {round($driver_x + $share * ($x - $driver_x))}]
+    set buffer_y [expr {round($driver_y + $share * ($y - $driver_y))}]
+    if {![on_memory $buffer_x $buffer_y $memories]} {
+      break
+    }
+  }
+  set name clock_slew_$clock_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [list \
+    [expr {$buffer_x / double([$block getDbUnitsPerMicron])}] [expr {$buffer_y / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name $name -net_name ${name}_net
+  [$iterm getNet] setSigType CLOCK
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set buffer [$other getInst]
+    }
+  }
+  puts "eco_last: [[$buffer getMaster] getName] [$buffer getName] at [expr {round($share * 100)}]% of the wire to\
+    [get_full_name $pin]"
+  incr clock_buffers
 }
 set delayed 0
 foreach pin $hold_pins {
@@ -176,6 +253,7 @@ set out [open $flow/reports/5_6_eco_summary.txt w]
 puts $out [format "drivers upsized       %d" [expr {[llength $upsized] - [llength $buffered] / 2}]]
 puts $out [format "nets buffered         %d" [expr {[llength $buffered] / 2}]]
 puts $out [format "input hold cells      %d" $delayed]
+puts $out [format "clock pin buffers     %d" $clock_buffers]
 puts $out [format "cells new or resized  %d" [llength $changed]]
 puts $out [format "nets routed again     %d" $rerouted]
 puts $out [format "router violations     %d" $violations]
