@@ -241,14 +241,17 @@ signoff/murre_tfp.sources.toml: $(FLOW)/6_final.odb flow/power_sources.py
 REPORTS := $(FLOW_DIR)/reports/signoff
 REPORT_SESSIONS := func_slow func_typ func_fast shift_slow shift_typ shift_fast ir
 export REPORTS_FROM ?= $(FLOW)
-export REPORTS_ACTIVITY ?= $(wildcard $(SIGNOFF_OUT)/activity/activity.tcl)
+# The activity is looked up when a report runs, not when make starts: in `make signoff` the sign-off
+# run writes it after make has read this file, and an exported empty value would reach the reports.
+REPORTS_ACTIVITY ?=
 
 reports: $(REPORTS)/summary.txt
 
 $(REPORTS)/ir.summary: signoff/murre_tfp.sources.toml
 
 $(REPORT_SESSIONS:%=$(REPORTS)/%.summary): $(REPORTS)/%.summary: $(REPORTS_FROM)/6_final.odb FORCE
-	$(call stage,REPORT=$* $(OPENROAD) flow/reports.tcl,report_$*)
+	$(call stage,REPORT=$* REPORTS_ACTIVITY=$(or $(REPORTS_ACTIVITY),$(wildcard $(SIGNOFF_OUT)/activity/activity.tcl)) \
+	  $(OPENROAD) flow/reports.tcl,report_$*)
 
 $(REPORTS)/summary.txt: $(REPORT_SESSIONS:%=$(REPORTS)/%.summary)
 	{ echo "murre_tfp reports from $(REPORTS_FROM)/6_final.odb of $$(date -r $(REPORTS_FROM)/6_final.odb '+%Y-%m-%d %H:%M')"; \

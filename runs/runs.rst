@@ -209,3 +209,53 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - 940,619
      - :doc:`r18_closing_run`
 
+   * - R19
+     - 23b3b60, clean checkout, make signoff
+     - last ECO stage; stopped when its machine was shut down
+     - +0.168 (global route)
+     - 0
+     - −0.009 (global route)
+     - 0
+     - 0 (router)
+     -
+     - :doc:`r21_routed_clock_trim`
+   * - R20
+     - 5fd69bd, clean checkout, make signoff (ECO scripts of 0253bf3)
+     - global route; stopped when its machine was shut down
+     - +0.261 (clock tree)
+     - 0
+     - +0.124 (clock tree)
+     - not reached
+     - not run
+     -
+     - :doc:`r21_routed_clock_trim`
+   * - R21
+     - 0253bf3, clean checkout, make signoff
+     - GDS, sign-off in full: clocks (one clock pin at 190 ps, typ)
+     - +0.117
+     - 0
+     - +0.018 (fast)
+     - 0
+     - 0
+     - 945,059
+     - :doc:`r21_routed_clock_trim`
+   * - R22
+     - 23b3b60, clean checkout, make signoff
+     - GDS, sign-off in full: slack (shift removal), clocks (port skew, one clock pin)
+     - +0.043
+     - 0
+     - −0.304 (removal, shift)
+     - 0
+     - 0
+     - 938,203
+     - :doc:`r21_routed_clock_trim`
+   * - R23
+     - R21's build from its last ECO stage at 5d8bc84; sign-off by hand
+     - GDS, sign-off in full: open only on the record
+     - +0.117
+     - 0
+     - +0.018 (fast)
+     - 0
+     - 0
+     - 945,088
+     - :doc:`r21_routed_clock_trim`

@@ -148,10 +148,11 @@ so runs repeat exactly; the runs on record used 8. The flow's stages, in
 order: synthesis, floorplan (outline, macros, pins, scan flops, memory
 channels and write-data spines, port buffers, power grid), timing-driven
 global placement, scan stitching, placement with repair, clock trees
-(channel leaf trees, the builder's tree, leaf trim, memory pairs), global
+(channel leaf trees, the builder's tree, memory pairs, leaf trim), global
 route with repair, detailed route, three ECO rounds on extracted
-parasitics, a last ECO stage for the remaining electrical and input hold
-misses, final (fill and extraction), GDS, views.
+parasitics, each with a clock trim planned from the routed clock
+arrivals, a last ECO stage for the remaining electrical, clock pin slew
+and input hold misses, final (fill and extraction), GDS, views.
 
 ## Layout of the repository
 
