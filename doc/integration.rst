@@ -8,16 +8,15 @@ grid on Metal5 and TopMetal1. TopMetal2 is left to the chip over the whole
 outline, and the chip feeds the block's TopMetal1 straps from TopMetal2
 straps of its own.
 
-The figures on this page come from run R18, the closing run, whose record
+The figures on this page come from run R24, the release run, whose record
 names the commits that built it. The figures sit in the tables below, each
 of which names its run and source, so that a later run replaces them table
 by table: ``make reports`` writes the timing and drop reports into
 ``build/flow/reports/signoff/``, and the pin table is written by
-``scripts/pin_table.py`` (here from R18's final database before its last
-ECO stage took four more drivers a size up, none of them at a port). The
-block is not signed off: setup and hold pass at every corner, and DRC and
-LVS fail at the memories, where rows left whole carry Metal1 rails over
-them. The project's README lists the open items.
+``scripts/pin_table.py`` (here from R24's final database). The block is
+signed off by the sign-off tool (``signoff run --release``: SIGNOFF PASS);
+the project's own clock aims for the clk spread and the SRAM clock lead are
+open, as the README lists.
 
 Outline and keep-outs
 ---------------------
@@ -54,12 +53,12 @@ runs.
 
 The abstract obstructs Metal1 to TopMetal1 over the L and declares the L as
 an OVERLAP polygon, so the notch and TopMetal2 stay free for the chip. Over
-the block the chip may route on TopMetal2 only. In run R18 every drawn layer
+the block the chip may route on TopMetal2 only. In run R24 every drawn layer
 of the GDS (34 of 34) lies inside the outline, and the abstract offers VDD
 and VSS on TopMetal1 only, as reported by ``scripts/outline_shapes.py`` on
 the final DEF, GDS and abstract.
 
-.. list-table:: Keep-outs (run R18)
+.. list-table:: Keep-outs (run R24)
    :header-rows: 1
 
    * - Where
@@ -104,7 +103,7 @@ the pin's net reaches. The diffusion area is that of the antenna diodes on
 an input's net, or of the cell that drives an output. For a bus the largest
 bit is given. Every switching port connects to one buffer or delay cell of
 its own, so an input's net reaches that cell's gate only, and no input net
-of run R18 carries a diode. The abstract written by ``write_abstract_lef``
+of run R24 carries a diode. The abstract written by ``write_abstract_lef``
 carries no antenna values, so the chip's antenna check does not see these
 gates. The chip protects them with an ``sg13g2_antennanp`` diode beside each
 input pin of the block, placed before global routing.
@@ -112,7 +111,7 @@ input pin of the block, placed before global routing.
 The table is written by ``openroad -python -no_splash scripts/pin_table.py
 build/flow/6_final.odb --out build/flow/reports/pin_table.rst`` from the
 pins and cells of the final database and the functional constraints
-(run R18).
+(run R24).
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +130,7 @@ pins and cells of the final database and the functional constraints
      - Metal3
      - 15.54 to 700.14
      - 3.0 against ``clk``
-     - 0.2132
+     - 0.1092
      -
    * - ``clk``
      - input
@@ -147,7 +146,7 @@ pins and cells of the final database and the functional constraints
      - Metal3
      - 721.56
      - 3.0 against ``clk``
-     - 0.1092
+     - 0.2132
      -
    * - ``hit_ready``
      - output
@@ -163,7 +162,7 @@ pins and cells of the final database and the functional constraints
      - Metal4
      - 1349.28
      - 3.0 against ``clk``
-     - 0.1092
+     - 0.2132
      -
    * - ``hit_data[127:64]``
      - input
@@ -371,7 +370,7 @@ pins and cells of the final database and the functional constraints
      - Metal3
      - 1134.84 to 1146.18
      - 7.7 against ``axi_aclk``
-     - 0.1092
+     - 0.2132
      -
    * - ``s_axi_wvalid``
      - input
@@ -426,7 +425,7 @@ That delay is the mean arrival of the clock at the block's registers,
 measured from the port with the constraints' ``sg13g2_buf_4`` driving it,
 and the same mean is the reference of every port budget.
 
-.. list-table:: Insertion delay, func mode, from the port to the registers (run R18, ``make reports``)
+.. list-table:: Insertion delay, func mode, from the port to the registers (run R24, ``make reports``)
    :header-rows: 1
 
    * - Clock
@@ -438,46 +437,46 @@ and the same mean is the reference of every port budget.
    * - ``clk``
      - slow
      - 5,443
-     - 2.589
-     - 2.360
-     - 3.029
+     - 2.658
+     - 2.514
+     - 2.973
    * - ``clk``
      - typ
      - 5,443
-     - 1.615
-     - 1.486
-     - 1.867
+     - 1.661
+     - 1.578
+     - 1.848
    * - ``clk``
      - fast (estimate)
      - 5,443
-     - 1.044
-     - 0.944
-     - 1.195
+     - 1.080
+     - 1.007
+     - 1.206
    * - ``axi_aclk``
      - slow
      - 108
-     - 2.540
-     - 2.529
-     - 2.548
+     - 2.584
+     - 2.577
+     - 2.596
    * - ``axi_aclk``
      - typ
      - 108
-     - 1.579
-     - 1.571
-     - 1.585
+     - 1.601
+     - 1.596
+     - 1.608
    * - ``axi_aclk``
      - fast (estimate)
      - 108
-     - 1.042
-     - 1.034
-     - 1.048
+     - 1.058
+     - 1.055
+     - 1.062
 
 The SRAMs are clocked early inside the block, so that their read access and
 their address hold fit the cycle. Their clock pins lead the mean of the
 ``clk`` tree as below. The lead is the block's own and needs nothing from
 the chip.
 
-.. list-table:: SRAM clock lead on the clk mean, func mode (run R18, ``make reports``)
+.. list-table:: SRAM clock lead on the clk mean, func mode (run R24, ``make reports``)
    :header-rows: 1
 
    * - SRAMs
@@ -485,34 +484,35 @@ the chip.
      - Typ, ns
      - Fast, ns (estimate)
    * - ``u_hit.u_mask[0]``, ``u_hit.u_mask[1]``
-     - 0.813
-     - 0.477
-     - 0.280
+     - 0.881
+     - 0.530
+     - 0.323
    * - ``u_store.u_bank_0_0``, ``u_store.u_bank_0_1``
-     - 0.429
-     - 0.211
-     - 0.107
+     - 0.387
+     - 0.233
+     - 0.155
    * - ``u_store.u_bank_1_0``, ``u_store.u_bank_1_1``
-     - 0.400
-     - 0.257
-     - 0.163
+     - 0.189
+     - 0.147
+     - 0.115
    * - ``u_store.u_bank_2_0``, ``u_store.u_bank_2_1``
-     - 0.723
-     - 0.446
-     - 0.279
-   * - ``u_store.u_bank_3_0``, ``u_store.u_bank_3_1``
-     - 0.911
-     - 0.551
+     - 0.839
+     - 0.523
      - 0.335
+   * - ``u_store.u_bank_3_0``, ``u_store.u_bank_3_1``
+     - 0.855
+     - 0.534
+     - 0.336
 
 The project aims at a lead of 0.5 to 1.0 ns on each memory's own read-data
-registers at the slow corner. In run R18 station 0's memories lead theirs
-by 0.29 to 0.36 ns and station 1's by 0.56 to 0.61 ns, so station 0 misses
-that aim; sign-off's setup and hold pass on every memory path.
+registers at the slow corner. In run R24 station 0's memories lead theirs
+by 0.33 to 0.39 ns, station 1's by 0.35 to 0.40 ns and the mask memories
+theirs by 0.77 to 1.09 ns, so those six miss that aim (``make checks``);
+sign-off's setup and hold pass on every memory path.
 
 In shift mode the tester drives one 20 MHz clock into both clock ports, and
 its mean arrival at the registers is the same as that of ``clk`` in func
-mode (2.588 ns at the slow corner in run R18).
+mode (2.656 ns at the slow corner in run R24).
 
 Timing
 ------
@@ -522,7 +522,7 @@ The block is timed one corner at a time with its own extracted parasitics,
 uncertainty of 0.05 ns. The fast corner uses the SRAMs' timing
 characterized at −55 °C in place of −40 °C, so its figures are estimates.
 
-.. list-table:: Worst slack by mode and corner (run R18, ``make reports``)
+.. list-table:: Worst slack by mode and corner (run R24, ``make reports``)
    :header-rows: 1
 
    * - Mode
@@ -533,44 +533,45 @@ characterized at −55 °C in place of −40 °C, so its figures are estimates.
      - Hold WNS, ns
    * - func
      - slow
-     - +0.161
+     - +0.093
      - 0
      - 0
-     - +0.058
+     - +0.075
    * - func
      - typ
-     - +2.233
+     - +2.249
      - 0
      - 0
-     - +0.055
+     - +0.074
    * - func
      - fast (estimate)
-     - +2.845
+     - +2.860
      - 0
      - 0
-     - +0.025
+     - +0.030
    * - shift
      - slow
-     - +34.909
+     - +35.405
      - 0
      - 0
-     - +0.058
+     - +0.075
    * - shift
      - typ
-     - +36.898
+     - +37.125
      - 0
      - 0
-     - +0.055
+     - +0.074
    * - shift
      - fast (estimate)
-     - +38.132
+     - +38.157
      - 0
      - 0
-     - +0.025
+     - +0.030
 
-No endpoint fails in either mode at any corner, and the figures equal
-those of the sign-off run within 1 ps (fast setup +2.845 against +2.796 ns
-there, from the flow's own fast SPEF). The timing models of the views hold
+No endpoint fails in either mode at any corner. At the slow and typical
+corners the figures equal those of the sign-off run within 1 ps; at the
+fast corner, from the flow's own fast SPEF, setup reads +2.860 against
++2.807 ns there and hold +0.030 against +0.027 ns. The timing models of the views hold
 the block's own delays and clock tree, each written with only its own
 corner loaded.
 
@@ -619,7 +620,7 @@ clock. ``test_mode`` at 1 routes both reset ports past their synchronizers,
 so the tester controls the resets directly, and ``scan_en`` at 1 opens every
 clock gate.
 
-.. list-table:: Scan chains (run R18)
+.. list-table:: Scan chains (run R24)
    :header-rows: 1
 
    * - Chains
@@ -661,19 +662,19 @@ chip's TopMetal2 crossings to any cell in the block. The chip's own drop,
 from its pads to those crossings, comes on top of the block's and must fit
 the chip's own share.
 
-.. list-table:: Power and static drop, func mode, typ corner, 1.20 V (run R18, ``make reports``)
+.. list-table:: Power and static drop, func mode, typ corner, 1.20 V (run R24, ``make reports``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained workload
-     - 46.7 mW (SRAMs 15.0, clock 12.4, registers 15.2, logic 4.1)
+     - 47.8 mW (SRAMs 15.0, clock 13.6, registers 15.2, logic 4.0)
    * - leakage
      - 0.014 mW
    * - worst drop on VDD
-     - 1.38 mV, 0.115% (Metal1 at x = 1336.80, y = 412.02 µm)
+     - 1.49 mV, 0.124% (Metal1 at x = 1336.80, y = 638.82 µm)
    * - worst drop on VSS
-     - 1.21 mV, 0.100% (Metal1 at x = 872.12, y = 317.82 µm)
+     - 0.80 mV, 0.066% (Metal1 at x = 1398.96, y = 1194.87 µm)
 
 The power is that of the testbench's sustained workload, with the activity
 of every pin from the sign-off run's simulation of the final netlist at
@@ -722,10 +723,10 @@ minus it, so the SDC, SPEF and Liberty of one corner must be used together.
 Sign-off takes the late and early arrival of the register nearest the mean.
 Its input slacks are therefore smaller, and its output slacks larger, by up
 to 5% of the insertion delay (0.13 ns at the slow corner). The
-means that the files of run R18 assume are written in the header of each
+means that the files of run R24 assume are written in the header of each
 file and are given below.
 
-.. list-table:: Mean clock arrival assumed by the hand-off SDC (run R18)
+.. list-table:: Mean clock arrival assumed by the hand-off SDC (run R24)
    :header-rows: 1
 
    * - Corner
@@ -733,17 +734,17 @@ file and are given below.
      - ``axi_aclk``, func, ns
      - Shift clock, ns
    * - slow
+     - 2.658
      - 2.584
-     - 2.538
-     - 2.583
+     - 2.656
    * - typ
-     - 1.612
-     - 1.578
-     - 1.611
+     - 1.661
+     - 1.601
+     - 1.660
    * - fast (estimate)
-     - 1.068
-     - 1.054
-     - 1.068
+     - 1.106
+     - 1.070
+     - 1.105
 
 What the views and checks leave out
 -----------------------------------

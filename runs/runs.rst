@@ -259,3 +259,13 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - 0
      - 945,088
      - :doc:`r21_routed_clock_trim`
+   * - R24
+     - 5d8bc84, clean checkout, make signoff; record and release at 3d0e83a
+     - GDS, sign-off in full: SIGNOFF OPEN (record), then PASS with --record
+     - +0.093
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 0
+     - 943,825
+     - :doc:`r24_release_run`

@@ -8,17 +8,27 @@ matches and resolves entry and exit tracks into 64-bit records. It is one
 flat block, `murre_tfp`, on IHP SG13G2 at 117.5 MHz, with ten SRAM macros
 inside an L-shaped outline. Software reaches it over AXI4-Lite.
 
-![layout of run R18](runs/r18_final.png)
+![layout of run R24](runs/r24_final.png)
 
-The block is **not signed off**. Run R18, the closing run of the flow,
-ended `SIGNOFF FAIL murre_tfp (not signed off): 27 passed; failed: drc,
-lvs, record; not applicable: frozen, rebuilt, levels, faults` in
-`signoff run --release`: setup and hold at every corner in
-both modes, electrical, clocks, the rtl check by name, equivalence,
-gate-level simulation, power, drop, antennas and routing pass, while DRC
-and LVS fail at the memories, where rows that `cut_rows` left whole carry
-Metal1 rails over them; the fix is committed and not yet run to sign-off. Release 1.0 has not been made. The open items are
-rows of `signoff/pending`, each with its figure and cause.
+**Release 1.0 is signed off by the sign-off tool, with one open item of the
+project's own.** Run R24, `make signoff THREADS=8` from a clean checkout of
+commit 5d8bc84 with an empty build folder (2 h 9 min), built the block
+from synthesis to GDS and views. Its sign-off run ended `SIGNOFF OPEN
+murre_tfp (not signed off): 29 passed; open: record`, the record waiting for
+its first row; `signoff run --record` on the same database ended `SIGNOFF
+PASS murre_tfp: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record` and wrote `runs/signoff.csv` (commit 3d0e83a), and `signoff run
+--release` at 3d0e83a ended:
+
+    SIGNOFF PASS murre_tfp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+`signoff/pending` holds no sign-off row. It keeps one row of the
+project's own, `targets`: the clk spread and six SRAMs' clock lead miss
+the project's own clock aims (below), after three attempts recorded in
+`runs/r21_routed_clock_trim.rst`. The run record is
+`runs/r24_release_run.rst`; every figure below comes from R24 unless its
+row says otherwise. Commits after 3d0e83a change documents and the
+pending list only.
 
 The RTL is frozen at commit 7d70629; later RTL changes need a reason from
 a report, a review or a failing test. The outline is the L with corners
@@ -26,59 +36,48 @@ a report, a review or a failing test. The outline is the L with corners
 and (0, 1640.52) µm, a bounding box of 2229.6 x 1640.52 µm and
 3,000,328 µm² of area.
 
-Every figure below comes from run R18 unless its row says otherwise. R18
-is `make signoff THREADS=8` in a fresh clone with an empty build folder:
-commit 8e5a155 built it from synthesis through the three ECO rounds, the
-final stage was rebuilt at 1771f6d, and the last ECO stage, the final
-stage, GDS and views at 0ab86b7 (in a copy of that build folder in a second
-fresh clone), each stage restarted by make because its own scripts had
-changed; the stages before them have the same inputs at every one of these
-commits. Its sign-off ran by hand at 609e48e, as `signoff run` and
-`signoff run --release` side by side. Up to de114fd the later commits
-change documents and the pending list only, so `make signoff` there
-rebuilds R18. Commit 6818d92 then cuts the rows at the memories before any
-cell is placed, the fix for the DRC and LVS misses below; it was run
-through the floorplan and placement (CI) only, not to sign-off. The run
-record is `runs/r18_closing_run.rst`.
-
 ## Targets and results
 
 | Target | Goal | Result | Run |
 |---|---|---|---|
-| Core clock, setup at every corner, both modes | 8.51 ns (117.5 MHz), no violation | pass: slow func WNS +0.161 ns, typ +2.233, fast +2.796; shift +34.909 slow | R18, sign-off |
-| Hold, both modes, every corner | no violation | pass: worst +0.025 ns (fast corner; slow +0.058) | R18, sign-off |
-| AXI clock | 17.02 ns, clk / 2 | timed with clk as related clocks, passes | R18, sign-off |
-| Clock port skew | at most 0.5 ns | pass at every corner in both modes | R18, sign-off |
-| Clock trees balanced at the registers | within 100 ps | −50 ps slow, −16 ps fast | R18, `make checks` |
-| clk spread at the registers, slow | at most 0.4 ns (Specification, Clock trees) | 0.669 ns (2.360 to 3.029 ns); fast 0.258 ns | R18, `make checks`, open |
-| SRAM clock ahead of its registers | 0.5 to 1 ns | stations 1 to 3 and mask 1: 0.56 to 0.99 ns; station 0: 0.29 to 0.36 ns; mask 0: up to 1.05 ns | R18, `make checks`, open |
-| Global route overflow | 0 | 0 | R18 |
-| DRC | clean, no waiver | open: 72,814 markers, M1.b, M1.e and M1.a, all on rails over the memories (density not checked by the deck) | R18, sign-off |
-| LVS | clean, no waiver | open: rails of uncut rows touch three memories' inner Metal1 | R18, sign-off |
-| Antenna | no net over the rule | none | R18, sign-off |
-| Slew, capacitance, fanout, port buffers | within Liberty limits, a buffer at every switching port | pass at every corner | R18, sign-off |
-| Every shape inside the outline, supply pins on TopMetal1 | nothing beyond the L | 34 of 34 drawn layers inside; VDD and VSS on TopMetal1 only | R18, `make checks` |
-| Static IR drop, sustained workload | within 3% | 0.115% (1.38 mV), fed at the chip's TopMetal2 crossings | R18, sign-off |
-| Power, sustained workload | reported | 46.7 mW (SRAMs 15.0, clock trees 12.4) | R18, sign-off |
-| Equivalence with the synthesized netlist | proved | pass | R18, sign-off |
-| Final netlist against the RTL, by register name | proved | pass, 6 of 6 items | R18, sign-off |
-| Gate-level bench, synthesized and final netlists | pass | pass | R18, sign-off |
-| Scan flush, 16 chains | every bit after the chain's length | pass: 5,551 flops, 346 or 347 a chain, no end in a channel or on a synchronizer | R18, `make checks` |
-| No control output unknown after reset (Icarus, four-state) | none | none | R18, `make checks` |
-| Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent in the netlists and GDS | absent | R18, `make checks` |
-| Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | R18, sign-off bench |
-| Store read, address register to matcher operand | the model's 3 cycles | 3 on every measured read of all twelve runs | `tests/test_read_latency.sh`, RTL only |
-| Back-end cycles per four-proton frame | at most 48 | 44 | R18, sign-off bench |
-| Lost frames, sustained workload | 0 | 0 | R18, sign-off bench |
-| Line and branch coverage | 90% | 100% and 100%, no exclusion | R18, sign-off; in CI |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control | R18, sign-off; in CI |
-| Cells of the synthesized netlist, buffers and ties aside | about 31,000, ceiling 62,000 | 52,880 logic cells, 5,551 registers (53,307 cells with buffers and ties in the flow's count) | R18, sign-off size |
-| Starting utilization of the L | 53% | 52.9% | R18, `make checks` |
-| Placed cells over the L | reported | 59.6% (940,619 µm² of cells, 69,803 cells) | R18 |
+| Core clock, setup at every corner, both modes | 8.51 ns (117.5 MHz), no violation | pass: func WNS +0.093 ns slow, +2.249 typ, +2.807 fast; shift +35.405 slow; TNS 0 everywhere | R24, sign-off |
+| Hold, both modes, every corner | no violation | pass: worst +0.027 ns (fast corner; slow +0.075, typ +0.074) | R24, sign-off |
+| AXI clock | 17.02 ns, clk / 2 | timed with clk as related clocks, passes | R24, sign-off |
+| Clock port skew | at most 0.5 ns | 0.317 ns at slow (`u_output.skid_valid`), pass at every corner in both modes | R24, sign-off |
+| Clock pin slew at typical | at most 150 ps | 101.9 ps, 0 of 5,551 pins over | R24, sign-off |
+| Clock trees balanced at the registers | within 100 ps | −74 ps slow, −35 ps fast | R24, `make checks` |
+| clk insertion at the registers, slow | reported | mean 2.658 ns, 2.514 to 2.973 ns; typ 1.661, fast 1.080 (estimate) | R24, `make reports` |
+| clk spread at the registers, slow | at most 0.4 ns (Specification, Clock trees) | 0.459 ns; fast 0.199 ns | R24, `make checks`, open |
+| SRAM clock ahead of its registers | 0.5 to 1 ns | stations 2 and 3: 0.728 to 0.854 ns; station 0: 0.330 to 0.389 ns; station 1: 0.345 to 0.396 ns; mask memories: 0.769 to 1.087 ns | R24, `make checks`, open |
+| Global route overflow | 0 | 0 | R24 |
+| DRC | clean, no waiver | 0 markers (density not checked by the deck; SRAMs black boxes) | R24, sign-off |
+| LVS | clean, no waiver | pass: 167,975 instances, 70,687 nets, 346 ports compared (SRAMs black boxes) | R24, sign-off |
+| Antenna | no net over the rule | none | R24, sign-off |
+| Slew, capacitance, fanout, port buffers | within Liberty limits, a buffer at every switching port | 0 pins over at every corner in both modes | R24, sign-off |
+| Every shape inside the outline, supply pins on TopMetal1 | nothing beyond the L | 34 of 34 drawn layers inside; VDD and VSS on TopMetal1 only | R24, `make checks` |
+| Static IR drop, sustained workload | within 3% | 0.124% (1.49 mV), fed at the chip's TopMetal2 crossings | R24, sign-off |
+| Power, sustained workload | reported | 47.9 mW (SRAMs 15.0, clock trees 13.6) | R24, sign-off |
+| Equivalence with the synthesized netlist | proved | pass | R24, sign-off |
+| Final netlist against the RTL, by register name | proved | pass, 6 of 6 items | R24, sign-off |
+| Gate-level bench, synthesized and final netlists | pass | pass | R24, sign-off |
+| Scan flush, 16 chains | every bit after the chain's length | pass: 5,551 flops, 346 or 347 a chain, no end in a channel or on a synchronizer | R24, `make checks` |
+| No control output unknown after reset (Icarus, four-state) | none | none | R24, `make checks` |
+| Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent in the netlists and GDS | absent | R24, `make checks` |
+| Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | R24, sign-off bench |
+| Store read, address register to matcher operand | the model's 3 cycles | 3 on every measured read of all twelve runs | `tests/test_read_latency.sh`, RTL only, in CI |
+| Back-end cycles per four-proton frame | at most 48 | 44 | R24, sign-off bench |
+| Lost frames, sustained workload | 0 | 0 | R24, sign-off bench |
+| Line and branch coverage | 90% | 100% and 100%, no exclusion | R24, sign-off; in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control | R24, sign-off; in CI |
+| Cells of the synthesized netlist, buffers and ties aside | about 31,000, ceiling 62,000 | 52,880 logic cells, 5,551 registers (57,126 cells in sign-off's count) | R24, sign-off size |
+| Starting utilization of the L | 53% | 52.9% | R24, `make checks` |
+| Placed cells over the L | reported | 59.7% with the SRAMs (943,825 µm² of cells, 70,096 cells) | R24 |
+| Die width and height | at most 2229.6 x 1640.52 µm | 2229.6 x 1640.52 µm | R24, sign-off goals |
 
 The hand-off views (`make views`, listed in the integration notes) are read
 back by `make check_views`, which times the netlist with the hand-off SDC
-and the slow SPEF against the sign-off run.
+and the slow SPEF against the sign-off run (R24: setup 0.093 ns against
+0.093 ns, hold 0.075 against 0.075 ns).
 
 ## What is closed and what is open
 
@@ -87,33 +86,31 @@ the RTL (frozen at 7d70629), the testbench (twelve runs, 100% of lines and
 branches, mutants over the bar, and the store read latency measured on
 every read), the constraints for `func` and `shift`, the whole flow from
 synthesis to GDS with the hand-off views, reports and the project's own
-checks under make. In R18's sign-off, setup (+0.161 ns at the slow
-corner) and hold in both modes at every corner, slew, capacitance, fanout
-and port buffers, port skew, the rtl check by register name, equivalence,
-gate-level simulation, crossings, structure, power, drop, grid, routing
-and antennas pass. The write-data nets now go through a buffer for each
-pair of stations, every switching port has its own buffer, the 16 scan
-chains hold 346 or 347 flops and end near their pins, every drawn shape
-lies inside the outline, and the abstract offers its supplies on
-TopMetal1 only.
+checks under make, and every check of the sign-off tool: R24 passes setup
+and hold in both modes at every corner, electrical limits and port
+buffers, port skew and clock pin slew, DRC, LVS, antennas, the rtl check by
+register name, equivalence, gate-level simulation, crossings, structure,
+power, drop, grid and routing, and its figures are recorded in
+`runs/signoff.csv`.
 
-Open, each a row of `signoff/pending` with its figure:
+Open, as the row `targets` of `signoff/pending` (the project's own aims,
+not a sign-off limit):
 
-- DRC (72,814 Metal1 markers) and LVS (faults at the memories' edges):
-  after the rows were kept one site off the outline, `cut_rows` left some
-  rows whole across memories, and their Metal1 rails lie over the
-  memories' own Metal1: `cut_rows` leaves whole every row that holds a
-  cell, and it ran after the port buffers. Commit 6818d92 cuts the rows
-  before any cell is placed; on R18's floorplan no row then crosses a
-  memory, but no run has taken it to sign-off yet.
-- The record check, which waits for a passing run.
-- The project's own clock targets (`make checks`): the clk arrivals spread
-  0.669 ns at the slow corner against the aim of 0.4 ns, and station 0's
-  memories lead their registers by only 0.29 to 0.36 ns (mask memory 0 by
-  up to 1.05 ns) against 0.5 to 1.0 ns. The tree is balanced on placement
-  estimates that the routed clock wires exceed, most on the long branches.
-  Sign-off's port skew passes.
-- Release 1.0 and `runs/signoff.csv`, which wait for the items above.
+- the clk arrivals spread 0.459 ns at the slow corner against the aim of
+  0.4 ns, and station 0's and station 1's memories lead their registers by
+  only 0.33 to 0.40 ns, the mask memories by up to 1.09 ns, against 0.5 to
+  1.0 ns. Three attempts (R16, R18, R21) took the spread from 0.860 ns
+  without a routed trim (R22) to 0.459 ns; the routed clock wires of the
+  long branches come out slower than the tree's estimates, and the routed
+  trim stops within its smallest step of its aim. Sign-off's own clock
+  checks pass.
+
+Noticed and left: runs at a pinned thread count repeat only up to global
+route; R21 and R24 ran the same scripts, built identical clock trees, and
+parted at global route (`runs/r24_release_run.rst`), so a later `make
+signoff` at the release commit gives figures near, not equal to, R24's.
+`make test-checks` and `make test-views` (the own checks on damaged
+copies) last ran on R18's database.
 
 The run table in `runs/runs.rst` has every run, the failed ones too. The
 fast corner uses the SRAM timing characterized at −55 °C in place of
