@@ -203,6 +203,20 @@ hold)::
    setup, slow: u_finder.list_group_count[1]$_DFF_P_ to u_finder.select_width[13]$_DFF_P_, slack 0.093 (MET)
    hold, fast:  u_finder.lookup_data[81]$_DFF_P_ to u_hit.input_data[60]$_DFF_P_, slack 0.030 (MET)
 
+Views
+-----
+
+``make views`` in R24 wrote, in ``build/flow/views`` (sizes in bytes), the
+abstract ``murre_tfp.lef`` (57,747), the netlists ``murre_tfp.v``
+(8,351,932) and ``murre_tfp.pg.v`` (10,455,444), the timing models
+``murre_tfp_slow.lib``, ``_typ.lib`` and ``_fast.lib`` (250,412, 250,410
+and 250,412), the parasitics ``murre_tfp_slow.spef``, ``_typ.spef`` and
+``_fast.spef`` (69,030,424, 69,044,800 and 69,071,958), and the
+constraints ``murre_tfp_CORNER.func.sdc`` (3,764 to 3,769) and
+``murre_tfp_CORNER.shift.sdc`` (1,719 to 1,722) for each corner; the GDS is
+``build/flow/6_final.gds`` (76,881,752). ``make check_views`` read them back
+with 0 failures.
+
 Own checks
 ----------
 
@@ -219,5 +233,21 @@ to 1.0 ns of their registers (mask memories up to 1.087 ns, stations 0 and
 ``signoff/pending`` as the row ``targets``, after the three attempts in
 :doc:`r21_routed_clock_trim`.
 
-Not run on R24: ``make test-checks`` and ``make test-views`` (the damaged
-copies), which last ran on R18's database.
+``make test-checks`` on R24 at 3d0e83a (204 s): 24 right, 1 wrong. The wrong
+one is the targets check on the final design, which fails for the clock
+aims above, as it should while they are missed. The scan flush, floorplan,
+reset_x, withdrawn SRAM and outline checks pass on the final design, and
+every damaged case fails: ``scan_flush_cut``, ``_enable``,
+``_end_channel``, ``_long``, ``_missing``, ``_no_channel_list``,
+``floorplan_port_unbuffered``, ``_chain_end_channel``, ``_chain_long``,
+``reset_x_reset_less``, ``withdrawn_sram_netlist``, ``_case``, ``_gds``,
+``_unreadable``, ``_missing``, ``outline_strap``, ``outline_missing``,
+``targets_sram_clock`` and ``targets_missing``. ``make test-views`` (194 s):
+10 right, 0 wrong; the final views pass and each damaged copy fails
+(``lef_pin``, ``lef_supply``, ``spef_truncated``, ``sdc_budget``,
+``sdc_source``, ``liberty_pin``, ``netlist_fill``, ``report_missing``,
+``report_figure``).
+
+CI on 3d0e83a in a fresh clone with an empty home folder (``.ci/run``,
+``make ci THREADS=8``): 8 passed, 0 failed, 545 s, with R24's checks
+running beside it.

@@ -109,8 +109,10 @@ Noticed and left: runs at a pinned thread count repeat only up to global
 route; R21 and R24 ran the same scripts, built identical clock trees, and
 parted at global route (`runs/r24_release_run.rst`), so a later `make
 signoff` at the release commit gives figures near, not equal to, R24's.
-`make test-checks` and `make test-views` (the own checks on damaged
-copies) last ran on R18's database.
+On R24, `make test-checks` gave 24 right and 1 wrong (the targets check on
+the final design, failing for the open clock aims) and `make test-views`
+10 right, 0 wrong. CI (`.ci/run`, empty home folder) passed 8 of 8 on
+3d0e83a in 545 s.
 
 The run table in `runs/runs.rst` has every run, the failed ones too. The
 fast corner uses the SRAM timing characterized at −55 °C in place of
