@@ -112,7 +112,7 @@ sign-off runs are named by their make target and record in ``runs/``.
        Metal4 pins.
      - ``check_power_grid`` on VDD and VSS at the floorplan stage, which CI
        runs (passes), and sign-off's grid and ir checks on the routed
-       database (pass, run R10: 0.136% drop).
+       database (pass, run R10: 0.136% drop; release run R24: 0.124%).
    * - DR-11
      - serious
      - Station 2's only exit, the channel between stations 2 and 3, held
@@ -121,7 +121,7 @@ sign-off runs are named by their make target and record in ``runs/``.
        by all banks. The floorplan script holds the width.
      - Global route with zero overflow in the channel, and the CI floorplan
        check of the channel width. The check passes (220 µm, run R03), and
-       global route ends with no overflow (runs R08 and R10) once every
+       global route ends with no overflow (runs R08, R10 and R24) once every
        net that leaves a bank channel passes a buffer in its mouth.
    * - DR-12
      - minor
@@ -132,7 +132,7 @@ sign-off runs are named by their make target and record in ``runs/``.
        edge and the mask pair.
      - The CI floorplan check that a placeable row lies within 30 µm of
        every hit pin (passes, runs R03 and R10), and zero global-route
-       overflow along the notch (met, runs R08 and R10).
+       overflow along the notch (met, runs R08, R10 and R24).
    * - DR-13
      - serious (raised), no change
      - The ``cells`` ceiling of 62,000 was read as the planned size.
@@ -148,7 +148,7 @@ sign-off runs are named by their make target and record in ``runs/``.
      - The project's sign-off configuration lists
        ``related_clocks = [["clk", "axi_aclk"]]`` and an entry for each
        reset synchronizer, with reasons.
-     - Sign-off's crossings check on the final netlist (passes, run R10).
+     - Sign-off's crossings check on the final netlist (passes, runs R10 and R24).
    * - R2-1
      - serious
      - ``rst_n`` falls alone 2 ns before an ``axi_aclk`` edge. Ready outputs
