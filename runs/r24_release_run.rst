@@ -31,6 +31,10 @@ pending)::
 
    SIGNOFF PASS murre_tfp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+At f465d96, which changes documents and the text of the project's own
+pending row only, ``signoff run --release`` on the same database gave the
+same line again. Release 1.0 is tagged ``v1.0``.
+
 Same stages, other figures
 --------------------------
 

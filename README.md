@@ -22,7 +22,9 @@ record` and wrote `runs/signoff.csv` (commit 3d0e83a), and `signoff run
 
     SIGNOFF PASS murre_tfp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-`signoff/pending` holds no sign-off row. It keeps one row of the
+The same `--release` run on R24's database at f465d96, the last commit
+before the release tag `v1.0` (documents only since 3d0e83a), gave the same
+line. `signoff/pending` holds no sign-off row. It keeps one row of the
 project's own, `targets`: the clk spread and six SRAMs' clock lead miss
 the project's own clock aims (below), after three attempts recorded in
 `runs/r21_routed_clock_trim.rst`. The run record is
