@@ -10,8 +10,9 @@ inside an L-shaped outline. Software reaches it over AXI4-Lite.
 
 ![layout of run R24](runs/r24_final.png)
 
-**Release 1.0 is signed off by the sign-off tool, with one open item of the
-project's own.** Run R24, `make signoff THREADS=8` from a clean checkout of
+**Release 1.0 passes the sign-off tool, but the block is not signed off:
+the project's own clock targets check, one of the scripts that sign-off
+needs besides the tool, fails.** Run R24, `make signoff THREADS=8` from a clean checkout of
 commit 5d8bc84 with an empty build folder (2 h 9 min), built the block
 from synthesis to GDS and views. Its sign-off run ended `SIGNOFF OPEN
 murre_tfp (not signed off): 29 passed; open: record`, the record waiting for
@@ -95,8 +96,9 @@ register name, equivalence, gate-level simulation, crossings, structure,
 power, drop, grid and routing, and its figures are recorded in
 `runs/signoff.csv`.
 
-Open, as the row `targets` of `signoff/pending` (the project's own aims,
-not a sign-off limit):
+Open, as the row `targets` of `signoff/pending` (the clock aims of the
+specification that the sign-off tool does not measure; the block counts as
+signed off only when they pass too):
 
 - the clk arrivals spread 0.459 ns at the slow corner against the aim of
   0.4 ns, and station 0's and station 1's memories lead their registers by
