@@ -146,6 +146,42 @@ foreach line [split [string trim [exec cat $trim_plan]] \n] {
 }
 puts "eco: $trimmed clock trim buffers ahead of early registers"
 
+# axi_aclk root delay planned from the same extraction
+set axi_plan $flow/${input}_axi_delay.txt
+if {![file exists $axi_plan]} {
+  error "no axi_aclk delay plan $axi_plan"
+}
+set port [$block findBTerm axi_aclk]
+set location [list [expr {[[$port getBBox] xMin] / double($dbu)}] [expr {[[$port getBBox] yMin] / double($dbu)}]]
+for {set count 0} {$count < [string trim [exec cat $axi_plan]]} {incr count} {
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [[$port getNet] getName] -location $location \
+    -buffer_name axi_aclk_${output}_delay_$count -net_name axi_aclk_${output}_delay_${count}_net
+  foreach iterm [[$port getNet] getITerms] {
+    [[[$iterm getInst] findITerm X] getNet] setSigType CLOCK
+  }
+}
+
+# memory pairs on the taps planned from the same extraction
+set tap_plan $flow/${input}_memory_taps.txt
+if {![file exists $tap_plan]} {
+  error "no memory tap plan $tap_plan"
+}
+foreach line [split [string trim [exec cat $tap_plan]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line buffer_name net_name
+  set buffer [$block findInst $buffer_name]
+  set net [$block findNet $net_name]
+  if {$buffer eq "NULL" || $net eq "NULL"} {
+    error "memory taps: no buffer $buffer_name or net $net_name"
+  }
+  set input_pin [$buffer findITerm A]
+  puts "eco: $buffer_name from [[$input_pin getNet] getName] to $net_name"
+  $input_pin disconnect
+  $input_pin connect $net
+}
+
 # reset ports into their synchronizers
 # In shift mode test_mode takes the resets past the synchronizers, and each port is timed as data
 # into the first stage, whose clock comes late through the tree. The functional constraints of the
