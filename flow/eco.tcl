@@ -166,6 +166,7 @@ set tap_plan $flow/${input}_memory_taps.txt
 if {![file exists $tap_plan]} {
   error "no memory tap plan $tap_plan"
 }
+set taps_moved 0
 foreach line [split [string trim [exec cat $tap_plan]] \n] {
   if {$line eq ""} {
     continue
@@ -177,9 +178,22 @@ foreach line [split [string trim [exec cat $tap_plan]] \n] {
     error "memory taps: no buffer $buffer_name or net $net_name"
   }
   set input_pin [$buffer findITerm A]
-  puts "eco: $buffer_name from [[$input_pin getNet] getName] to $net_name"
+  set old_net [$input_pin getNet]
+  set old_tap [clock_driver $old_net]
+  if {$old_tap ne "" && [string match clk_memory_tap_* [$old_tap getName]]} {
+    set old_net [[$old_tap findITerm A] getNet]
+    odb::dbInst_destroy $old_tap
+    odb::dbNet_destroy [$input_pin getNet]
+  }
+  puts "eco: $buffer_name from [$old_net getName] to $net_name"
   $input_pin disconnect
   $input_pin connect $net
+  lassign [[clock_driver $net] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins [list [sta::find_pin $buffer_name/A]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_memory_tap_${output}_$taps_moved \
+    -net_name clk_memory_tap_${output}_${taps_moved}_net
+  incr taps_moved
+  [[[clock_driver [$input_pin getNet]] findITerm X] getNet] setSigType CLOCK
 }
 
 # reset ports into their synchronizers

@@ -96,6 +96,8 @@ puts [format "axi_aclk %.3f ns from the clk mean after the trim, slow corner, %d
 # beyond the present one. A tap is a buffer of the free tree that feeds only buffers and has
 # room under the fanout limit of 8, outside the channel trees and their delay chains. The
 # registers' arrivals include the trim planned above, which the same round inserts.
+# The pair's long wire hangs on a buf_8 at the tap, taken at 0.13 ns, since on the tap net itself
+# it slowed the tap's other branches by up to 0.13 ns (run R25, first round).
 proc ungated_clock {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [[$inst findITerm A] getNet]
@@ -125,7 +127,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set taps {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clk_station_* [$inst getName]]} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clk_station_* [$inst getName]] || \
+      [string match clk_memory_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm X] getNet]
@@ -185,11 +188,18 @@ dict for {buffer_name memories} $pairs {
   }
   set buffer [$block findInst $buffer_name]
   set tap_net [[$buffer findITerm A] getNet]
+  set isolation 0.13e-9
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clk_memory_tap_* [[$iterm getInst] getName]]} {
+      set tap_net [[[$iterm getInst] findITerm A] getNet]
+      set isolation 0.0
+    }
+  }
   lassign [$buffer getLocation] buffer_x buffer_y
   foreach iterm [$tap_net getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [[$iterm getInst] getLocation] tap_x tap_y
-      set path_delay [expr {$pin_arrival - [slow_arrival [[$iterm getInst] getName]/X]}]
+      set path_delay [expr {$pin_arrival - [slow_arrival [[$iterm getInst] getName]/X] + $isolation}]
     }
   }
   set wire [expr {(abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y)) / double($dbu)}]
