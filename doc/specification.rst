@@ -281,6 +281,16 @@ buffers over runs of at most eight registers, buffers over the leaves, and a
 root at the channel's mouth. The root is hung on the ``clk`` tree with delay
 buffers at the mouth so that the registers meet the tree's mean arrival.
 
+The tree is built on placement estimates, and the routed clock wires come
+out slower by 0.03 to 0.3 ns depending on the region, so each ECO round
+corrects the tree from the extraction of the routed database at the slow
+corner. Registers of a clock net whose earliest arrival lies more than
+0.34 ns before the latest register move behind a short chain of delay
+buffers. A memory pair whose lead leaves 0.55 to 0.95 ns moves, with a
+buffer of its own, to the tap of the free ``clk`` tree that brings it nearest
+0.75 ns. The ``axi_aclk`` root takes a delay buffer for each 0.11 ns by
+which the trim moves the ``clk`` mean away from it.
+
 Floorplan
 ---------
 

@@ -5,13 +5,18 @@ load_stage $flow/${output}_routed.odb
 
 # Rerouted long nets can break the antenna rules again. Diodes go in on the detailed routes in a
 # session of its own, since in the ECO's session the router stopped on the incremental global
-# routes (DRT-0352).
+# routes (DRT-0352). A round of diodes can leave a net over the rule, since the router takes the
+# net another way (run R25: u_store.write_data[48] from 234 to 378 on Metal4 after the diode), so
+# the repair runs up to three times.
 set antenna_nets [check_antennas -report_file $flow/reports/${output}_antennas_first.txt]
-if {$antenna_nets > 0} {
+for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route -output_drc $flow/reports/${output}_antenna_drc.rpt -verbose 1
+  set antenna_nets [check_antennas -report_file $flow/reports/${output}_antennas.txt]
 }
-set antenna_nets [check_antennas -report_file $flow/reports/${output}_antennas.txt]
+if {$round == 0} {
+  set antenna_nets [check_antennas -report_file $flow/reports/${output}_antennas.txt]
+}
 
 set violations 0
 if {[file exists $flow/reports/${output}_antenna_drc.rpt]} {

@@ -95,7 +95,9 @@ foreach line [split $violators \n] {
 # 385 um from a level-5 buffer, 261 ps slow, 190 ps typical). Over the slowest clock pins of R21 the
 # slow corner's slew was 1.38 to 1.61 times the typical one, so 200 ps at the slow corner keeps a
 # pin under 150 ps at typical. The flow loads the slow and fast corners, and the larger slew is the
-# slow one.
+# slow one. Where the pin's driver is a buffer, the new buffer takes the driver's input and stands
+# beside it instead of behind it, so that the register keeps its arrival: behind it, the two
+# registers of run R25 came 0.2 ns after every other register, and the spread rose to 0.49 ns.
 set slow_clock_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -116,7 +118,7 @@ foreach inst [$block getInsts] {
     if {$driver eq ""} {
       error "clock pin [$inst getName]/CLK has no driver"
     }
-    lappend slow_clock_pins [list $pin $iterm [$driver getLocation] [$inst getLocation]]
+    lappend slow_clock_pins [list $pin $iterm $driver [$inst getLocation]]
     puts [format "eco_last: clock pin %s/CLK at %.0f ps slow, driven by %s" [$inst getName] [expr {$slew * 1000}] \
       [$driver getName]]
   }
@@ -165,8 +167,8 @@ foreach {net_name location} $buffered {
 }
 set clock_buffers 0
 foreach entry $slow_clock_pins {
-  lassign $entry pin iterm from to
-  lassign $from driver_x driver_y
+  lassign $entry pin iterm driver to
+  lassign [$driver getLocation] driver_x driver_y
   lassign $to x y
   foreach share {0.5 0.6 0.7 0.8 0.9 1.0} {
     set buffer_x [expr {round($driver_x + $share * ($x - $driver_x))}]
@@ -185,8 +187,17 @@ foreach entry $slow_clock_pins {
       set buffer [$other getInst]
     }
   }
+  set feed [$driver findITerm A]
+  set fed_by [[[$buffer findITerm A] getNet] getName]
+  if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [$feed getNet] ne "NULL" && \
+      [[$feed getNet] getITermCount] <= 8} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [$feed getNet]
+    set fed_by [[$feed getNet] getName]
+  }
   puts "eco_last: [[$buffer getMaster] getName] [$buffer getName] at [expr {round($share * 100)}]% of the wire to\
-    [get_full_name $pin]"
+    [get_full_name $pin], fed from $fed_by"
   incr clock_buffers
 }
 set delayed 0
