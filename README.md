@@ -153,8 +153,8 @@ channels and write-data spines, port buffers, power grid), timing-driven
 global placement, scan stitching, placement with repair, clock trees
 (channel leaf trees, the builder's tree, memory pairs, leaf trim), global
 route with repair, detailed route, three ECO rounds on extracted
-parasitics, each with a clock trim planned from the routed clock
-arrivals, a last ECO stage for the remaining electrical, clock pin slew
+parasitics, each with a clock trim, memory pair taps and an `axi_aclk`
+root delay planned from the routed clock arrivals, a last ECO stage for the remaining electrical, clock pin slew
 and input hold misses, final (fill and extraction), GDS, views.
 
 ## Layout of the repository
