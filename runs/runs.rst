@@ -269,3 +269,43 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - 0
      - 943,825
      - :doc:`r24_release_run`
+   * - R25 a
+     - R24's build from the first ECO round at 85d12f3 (trial)
+     - ECO round 2, stopped: memory pairs hung straight on tap nets slowed those branches
+     - −0.438 (before repair, round 2)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r25_memory_taps`
+   * - R25 b
+     - R24's build from the first ECO round at 5ef8278 (trial)
+     - GDS, own targets: clk spread 0.493 ns (two registers behind a clock pin buffer)
+     - +0.012 (before repair, round 3)
+     -
+     - −0.013
+     - 0
+     -
+     -
+     - :doc:`r25_memory_taps`
+   * - R25 c
+     - R24's build from the first ECO round at 5ad1619 (trial); sign-off by hand
+     - GDS, sign-off in full: open only on the record (power 48.916 mW); own targets PASS
+     - +0.067
+     - 0
+     - +0.022 (fast)
+     - 0
+     - 0
+     - 950,214
+     - :doc:`r25_memory_taps`
+   * - R26
+     - 5ad1619, clean checkout, make signoff
+     - GDS and views; its records were lost with the machine before its sign-off report was read
+     - +0.067 (views check)
+     -
+     - +0.105 (views check)
+     - 0
+     -
+     -
+     - :doc:`r25_memory_taps`

@@ -30,8 +30,12 @@ project's own, `targets`: the clk spread and six SRAMs' clock lead miss
 the project's own clock aims (below), after three attempts recorded in
 `runs/r21_routed_clock_trim.rst`. The run record is
 `runs/r24_release_run.rst`; every figure below comes from R24 unless its
-row says otherwise. Commits after 3d0e83a change documents and the
-pending list only.
+row says otherwise. Commits 85d12f3, 5ef8278 and 5ad1619, after the tag,
+change the ECO rounds (memory pairs re-tapped from the routed clock, trim
+chains rounded to the nearest step, an `axi_aclk` root delay, the last
+stage's clock pin buffer beside its driver), so `make signoff` at the
+current commit builds a database other than R24's; no clean run of it has
+been read to its end yet (see Open).
 
 The RTL is frozen at commit 7d70629; later RTL changes need a reason from
 a report, a review or a failing test. The outline is the L with corners
@@ -108,6 +112,17 @@ signed off only when they pass too):
   long branches come out slower than the tree's estimates, and the routed
   trim stops within its smallest step of its aim. Sign-off's own clock
   checks pass.
+- A fourth attempt, R25 (trial on R24's routed build restarted from the
+  first ECO round, `runs/r25_memory_taps.rst`), met every clock target at
+  5ad1619: clk 2.627 to 2.922 ns at slow (0.295 ns spread), every SRAM
+  0.739 to 0.947 ns ahead of its registers, trees −0.044 ns apart. Its
+  trial sign-off failed only `record`: power 48.916 mW against the 47.883
+  mW recorded from R24 (over 2%), from the trim buffers' clock power. The
+  clean run of 5ad1619 (R26) lost its records with its machine before its
+  sign-off report was read, and the clean run of a0492e1 (R27) was still
+  in the ECO rounds when this was written. Still to do: a clean `make
+  signoff` read to its end, `signoff run --record` on it, then `--release`
+  and the `targets` row removed if its own checks pass.
 
 Noticed and left: runs at a pinned thread count repeat only up to global
 route; R21 and R24 ran the same scripts, built identical clock trees, and
