@@ -60,7 +60,7 @@ $(STAMPS)/synth: $(KIT)/manifest.txt FORCE
 	@$(STAMP) $@ $(DESIGN_JSON) $(RTL) flow/synth.tcl flow/count_cells.py $(KIT)/manifest.txt PAIR_WIDTH=$(PAIR_WIDTH)
 
 $(STAMPS)/2_1_floorplan: $(FLOW)/1_synth.v FORCE
-	@$(STAMP) $@ flow/floorplan.tcl flow/outline.py flow/load.tcl $(FLOW)/1_synth.v $(KIT)/manifest.txt
+	@$(STAMP) $@ flow/floorplan.tcl flow/outline.py flow/murre_tfp.outline flow/load.tcl $(FLOW)/1_synth.v $(KIT)/manifest.txt
 
 $(STAMPS)/2_2_macros: $(FLOW)/2_1_floorplan.odb FORCE
 	@$(STAMP) $@ flow/macros.py $(FLOW)/2_1_floorplan.odb

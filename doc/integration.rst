@@ -24,7 +24,9 @@ Outline and keep-outs
 The outline is the polygon below, in µm from the block's origin at the lower
 left corner. The notch, 891.84 µm wide and 737.1 µm high, is outside the
 block. The outline was fixed at RTL freeze and does not change between
-runs.
+runs. The flow draws it from committed corners, and the floorplan check
+fails on any database whose outline differs from them by as little as one
+site.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ remove_buffers
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
-# outline from the synthesized area
+# outline from the committed corners, with the utilization of the L reported
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -21,8 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set polygon [exec python3 [file dirname [info script]]/outline.py $cell_area $macro_area \
-  $flow/reports/outline.txt]
+set polygon [exec python3 [file dirname [info script]]/outline.py [file dirname [info script]]/murre_tfp.outline \
+  $cell_area $macro_area $flow/reports/outline.txt]
 puts [exec cat $flow/reports/outline.txt]
 initialize_floorplan -die_area $polygon -core_area $polygon -site CoreSite
 

@@ -1,7 +1,8 @@
 """Holds a placed database and the flow's settings to the floorplan and scan targets.
 
-Run with openroad -python: check_floorplan.py FLOORPLAN.odb PLACED.odb [--reports DIR]
+Run with openroad -python: check_floorplan.py FLOORPLAN.odb PLACED.odb [--reports DIR] [--outline FILE]
 DIR holds the flow's channel_boxes.txt and channel_cells.txt, by default the reports folder beside FLOORPLAN.odb.
+FILE holds the corners of the L, by default flow/murre_tfp.outline.
 """
 
 import argparse
@@ -53,6 +54,31 @@ def um(value):
     return value / 1000.0
 
 
+def read_outline(path, dbu):
+    """Corners in database units, or None when a line is not a corner."""
+    corners = []
+    for line in open(path):
+        text = line.split("#")[0].split()
+        if not text:
+            continue
+        try:
+            x, y = (round(float(value) * dbu) for value in text)
+        except ValueError:
+            return None
+        corners.append((x, y))
+    return corners
+
+
+def normal(points):
+    """A closed polygon's corners counterclockwise from its lowest left corner, repeated points dropped."""
+    points = [point for index, point in enumerate(points) if point != points[index - 1]]
+    area = sum(a[0] * b[1] - b[0] * a[1] for a, b in zip(points, points[1:] + points[:1]))
+    if area < 0:
+        points.reverse()
+    first = points.index(min(points)) if points else 0
+    return points[first:] + points[:first]
+
+
 def box(shape):
     return (um(shape.xMin()), um(shape.yMin()), um(shape.xMax()), um(shape.yMax()))
 
@@ -95,13 +121,39 @@ parser = argparse.ArgumentParser()
 parser.add_argument("floorplan")
 parser.add_argument("placed")
 parser.add_argument("--reports")
+parser.add_argument("--outline", default="flow/murre_tfp.outline")
 args = parser.parse_args()
 reports = args.reports or os.path.join(os.path.dirname(os.path.abspath(args.floorplan)), "reports")
 
-# outline
+# databases
 floorplan_db, floorplan = load(args.floorplan)
 placed_db, block = load(args.placed)
 
+# the exact corners of the committed outline, on the site and row grid
+dbu = floorplan.getDbUnitsPerMicron()
+site = floorplan.getRows()[0].getSite() if floorplan.getRows() else None
+try:
+    outline = read_outline(args.outline, dbu)
+    problem = "" if outline else "a line that is not a corner"
+except OSError as error:
+    outline, problem = None, str(error)
+if not problem and site is None:
+    problem = "no rows in the floorplan"
+if not problem:
+    off_grid = [f"({um(x):g}, {um(y):g})" for x, y in outline if x % site.getWidth() or y % site.getHeight()]
+    problem = f"corners off the site and row grid: {', '.join(off_grid)}" if off_grid else ""
+check("outline data", not problem, problem or f"{len(outline)} corners in {args.outline}, "
+      f"on the {um(site.getWidth()):g} x {um(site.getHeight()):g} um grid")
+wanted = normal(outline or [])
+for label, database in (("floorplan", floorplan), ("placed design", block)):
+    drawn = normal([(p.getX(), p.getY()) for p in database.getDieAreaPolygon().getPoints()])
+    moved = ", ".join(f"({um(x):g}, {um(y):g})" for x, y in drawn if (x, y) not in wanted)
+    kept = ", ".join(f"({um(x):g}, {um(y):g})" for x, y in wanted if (x, y) not in drawn)
+    check(f"outline of the {label}", bool(wanted) and drawn == wanted,
+          f"{len(drawn)} corners, " + ("as committed" if drawn == wanted else
+                                       f"{moved or 'none'} drawn in place of {kept or 'none'}"))
+
+# outline
 die = block.getDieArea()
 width = um(die.xMax() - die.xMin())
 height = um(die.yMax() - die.yMin())

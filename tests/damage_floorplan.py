@@ -1,8 +1,8 @@
 """Writes a copy of a placed database with planted floorplan and scan faults, for the floorplan check to fail on.
 
 Run with openroad -python: damage_floorplan.py PLACED.odb DAMAGED.odb [FAULT]
-Without FAULT every fault is planted: bank_turned, station_pushed, pin_moved, port_unbuffered,
-chain_end_channel and chain_long.
+Without FAULT every fault is planted: corner_moved, bank_turned, station_pushed, pin_moved,
+port_unbuffered, chain_end_channel and chain_long.
 """
 
 import math
@@ -19,6 +19,21 @@ block = db.getChip().getBlock()
 
 def plain(name):
     return name.replace("[", "_").replace("]", "_").replace("__", "_")
+
+
+def corner_moved():
+    """The notch's inner corner one site to the right, with the corner below it, so that the outline stays an L."""
+    site_width = block.getRows()[0].getSite().getWidth()
+    points = [(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()]
+    points = [point for index, point in enumerate(points) if point != points[index - 1]]
+    box = block.getDieArea()
+    inner = [(x, y) for x, y in points if box.xMin() < x < box.xMax() and box.yMin() < y < box.yMax()]
+    if len(inner) != 1:
+        raise ValueError(f"the outline has {len(inner)} inner corners, not one")
+    notch_x = inner[0][0]
+    moved = [(x + site_width if x == notch_x else x, y) for x, y in points]
+    block.setDieArea(odb.Polygon(odb.Points([odb.Point(x, y) for x, y in moved])))
+    print(f"notch corners moved from x {notch_x / 1000:g} to {(notch_x + site_width) / 1000:g} um")
 
 
 def bank_turned():
@@ -142,7 +157,7 @@ def chain_long():
     move_to_end(chains, 1, len(chains[1]) // 4, count, 2)
 
 
-faults = [bank_turned, station_pushed, pin_moved, port_unbuffered, chain_end_channel, chain_long]
+faults = [corner_moved, bank_turned, station_pushed, pin_moved, port_unbuffered, chain_end_channel, chain_long]
 for fault in faults:
     if len(sys.argv) < 4 or fault.__name__ == sys.argv[3]:
         fault()

@@ -55,7 +55,7 @@ python3 tests/damage_checks.py chain_long $NETLIST $OUT/chain_long.v
 $PYTHON_EXE tests/damage_checks.py withdrawn_gds $GDS $OUT/withdrawn.gds
 $PYTHON_EXE tests/damage_checks.py strap_beyond $GDS $OUT/strap_beyond.gds
 openroad -python -no_splash tests/damage_checks.py sram_clock $ODB $OUT/sram_clock.odb 2>&1 | grep -v '^\[WARNING ORD-0039\]'
-for fault in port_unbuffered chain_end_channel chain_long; do
+for fault in corner_moved port_unbuffered chain_end_channel chain_long; do
   openroad -python -no_splash tests/damage_floorplan.py $PLACED $OUT/$fault.odb $fault 2>&1 | grep -v '^\[WARNING ORD-0039\]'
 done
 head -c 4096 /dev/urandom > $OUT/unreadable.gds
@@ -75,6 +75,7 @@ fails scan_flush_no_channel_list "cannot read" \
 # port buffers and scan chains of the placed design
 CHECK_FLOORPLAN="openroad -python -no_splash scripts/check_floorplan.py $FLOORPLAN"
 passes floorplan $CHECK_FLOORPLAN $PLACED
+fails floorplan_corner_moved "FAIL  outline of the placed design .* drawn in place of" $CHECK_FLOORPLAN $OUT/corner_moved.odb
 fails floorplan_port_unbuffered "FAIL  port buffers .*, 1 without, such as " $CHECK_FLOORPLAN $OUT/port_unbuffered.odb
 fails floorplan_chain_end_channel "FAIL  scan chain ends .* in a channel" $CHECK_FLOORPLAN $OUT/chain_end_channel.odb
 fails floorplan_chain_long "FAIL  scan chain lengths .*such as chain 2 of 45[0-9]" $CHECK_FLOORPLAN $OUT/chain_long.odb

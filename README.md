@@ -41,7 +41,9 @@ The RTL is frozen at commit 7d70629; later RTL changes need a reason from
 a report, a review or a failing test. The outline is the L with corners
 (0, 0), (1337.76, 0), (1337.76, 737.1), (2229.6, 737.1), (2229.6, 1640.52)
 and (0, 1640.52) µm, a bounding box of 2229.6 x 1640.52 µm and
-3,000,328 µm² of area.
+3,000,328 µm² of area. The corners are committed in
+`flow/murre_tfp.outline`, the floorplan is drawn from them, and the
+floorplan check requires exactly that polygon.
 
 ## Targets and results
 
@@ -150,7 +152,7 @@ the kit is committed: `make kit` copies the memory library into
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the model's tests, the store read latency check (and its damaged RTL copy, which must fail), the flow through legal placement, `signoff run --early` on the placed database, and the floorplan check (also on a damaged copy, which must fail) |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the model's tests, the store read latency check (and its damaged RTL copy, which must fail), the flow through legal placement, `signoff run --early` on the placed database, and the floorplan check (also on two damaged copies, one with the notch corner moved by a site, which must fail) |
 | `make place` | synthesis to legal placement in `build/flow` |
 | `make flow` | the whole flow to `build/flow/6_final.gds` and the hand-off views in `build/flow/views` |
 | `make signoff` | the whole flow from a clean checkout, the views, `signoff run` in full, the project's own checks and the reports |
