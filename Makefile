@@ -53,6 +53,8 @@ final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
 # stamps follow the content of every input, so a fresh checkout rebuilds nothing that is unchanged
+# Every OpenROAD stage also stamps THREADS, since the placer's and the router's results can depend on
+# the thread count, and one build folder must not mix stages run at different counts.
 $(STAMPS)/kit: FORCE
 	@$(STAMP) $@ scripts/setup_kit.py PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 
@@ -60,62 +62,62 @@ $(STAMPS)/synth: $(KIT)/manifest.txt FORCE
 	@$(STAMP) $@ $(DESIGN_JSON) $(RTL) flow/synth.tcl flow/count_cells.py $(KIT)/manifest.txt PAIR_WIDTH=$(PAIR_WIDTH)
 
 $(STAMPS)/2_1_floorplan: $(FLOW)/1_synth.v FORCE
-	@$(STAMP) $@ flow/floorplan.tcl flow/outline.py flow/murre_tfp.outline flow/load.tcl $(FLOW)/1_synth.v $(KIT)/manifest.txt
+	@$(STAMP) $@ flow/floorplan.tcl flow/outline.py flow/murre_tfp.outline flow/load.tcl $(FLOW)/1_synth.v $(KIT)/manifest.txt THREADS=$(THREADS)
 
 $(STAMPS)/2_2_macros: $(FLOW)/2_1_floorplan.odb FORCE
-	@$(STAMP) $@ flow/macros.py $(FLOW)/2_1_floorplan.odb
+	@$(STAMP) $@ flow/macros.py $(FLOW)/2_1_floorplan.odb THREADS=$(THREADS)
 
 $(STAMPS)/2_3_pins: $(FLOW)/2_2_macros.odb FORCE
-	@$(STAMP) $@ flow/pins.py $(FLOW)/2_2_macros.odb
+	@$(STAMP) $@ flow/pins.py $(FLOW)/2_2_macros.odb THREADS=$(THREADS)
 
 $(STAMPS)/2_4_scan: $(FLOW)/2_3_pins.odb FORCE
-	@$(STAMP) $@ flow/scan_replace.tcl flow/load.tcl $(FLOW)/2_3_pins.odb
+	@$(STAMP) $@ flow/scan_replace.tcl flow/load.tcl $(FLOW)/2_3_pins.odb THREADS=$(THREADS)
 
 $(STAMPS)/2_5_channels: $(FLOW)/2_4_scan.odb FORCE
-	@$(STAMP) $@ flow/channels.py $(FLOW)/2_4_scan.odb
+	@$(STAMP) $@ flow/channels.py $(FLOW)/2_4_scan.odb THREADS=$(THREADS)
 
 $(STAMPS)/2_6_port_buffers: $(FLOW)/2_5_channels.odb FORCE
-	@$(STAMP) $@ flow/port_buffers.py $(FLOW)/2_5_channels.odb $(FLOW)/reports/channel_boxes.txt
+	@$(STAMP) $@ flow/port_buffers.py $(FLOW)/2_5_channels.odb $(FLOW)/reports/channel_boxes.txt THREADS=$(THREADS)
 
 $(STAMPS)/2_7_pdn: $(FLOW)/2_6_port_buffers.odb FORCE
-	@$(STAMP) $@ flow/pdn.tcl flow/load.tcl flow/image.py $(FLOW)/2_6_port_buffers.odb
+	@$(STAMP) $@ flow/pdn.tcl flow/load.tcl flow/image.py $(FLOW)/2_6_port_buffers.odb THREADS=$(THREADS)
 
 $(STAMPS)/3_1_global_place: $(FLOW)/2_floorplan.odb FORCE
-	@$(STAMP) $@ flow/global_place.tcl flow/load.tcl $(FLOW)/2_floorplan.odb $(SDC) constraints/murre_tfp.common.sdc
+	@$(STAMP) $@ flow/global_place.tcl flow/load.tcl $(FLOW)/2_floorplan.odb $(SDC) constraints/murre_tfp.common.sdc THREADS=$(THREADS)
 
 $(STAMPS)/3_2_scan_stitch: $(FLOW)/3_1_global_place.odb FORCE
 	@$(STAMP) $@ flow/scan_stitch.py $(FLOW)/3_1_global_place.odb $(FLOW)/reports/channel_boxes.txt \
-	  $(FLOW)/reports/channel_cells.txt
+	  $(FLOW)/reports/channel_cells.txt THREADS=$(THREADS)
 
 $(STAMPS)/3_3_place: $(FLOW)/3_2_scan_stitch.odb FORCE
-	@$(STAMP) $@ flow/place.tcl flow/load.tcl flow/image.py $(FLOW)/3_2_scan_stitch.odb $(FLOW)/reports/channel_cells.txt $(SDC) constraints/murre_tfp.common.sdc
+	@$(STAMP) $@ flow/place.tcl flow/load.tcl flow/image.py $(FLOW)/3_2_scan_stitch.odb $(FLOW)/reports/channel_cells.txt $(SDC) constraints/murre_tfp.common.sdc THREADS=$(THREADS)
 
 $(STAMPS)/4_cts: $(FLOW)/3_place.odb FORCE
 	@$(STAMP) $@ flow/cts.tcl flow/image.py $(STAGE_SOURCES) $(FLOW)/3_place.odb $(KIT)/manifest.txt \
-	  $(FLOW)/reports/channel_boxes.txt $(FLOW)/reports/channel_cells.txt
+	  $(FLOW)/reports/channel_boxes.txt $(FLOW)/reports/channel_cells.txt THREADS=$(THREADS)
 
 $(STAMPS)/5_1_grt: $(FLOW)/4_cts.odb FORCE
-	@$(STAMP) $@ flow/grt.tcl flow/image.py $(STAGE_SOURCES) $(FLOW)/4_cts.odb $(FLOW)/reports/channel_boxes.txt
+	@$(STAMP) $@ flow/grt.tcl flow/image.py $(STAGE_SOURCES) $(FLOW)/4_cts.odb $(FLOW)/reports/channel_boxes.txt THREADS=$(THREADS)
 
 $(STAMPS)/5_2_drt: $(FLOW)/5_1_grt.odb FORCE
-	@$(STAMP) $@ flow/drt.tcl flow/load.tcl $(FLOW)/5_1_grt.odb
+	@$(STAMP) $@ flow/drt.tcl flow/load.tcl $(FLOW)/5_1_grt.odb THREADS=$(THREADS)
 
 ECO_SOURCES := flow/eco_extract.tcl flow/eco.tcl flow/eco_antennas.tcl $(STAGE_SOURCES)
 
 $(STAMPS)/5_3_eco: $(FLOW)/5_2_drt.odb FORCE
-	@$(STAMP) $@ $(ECO_SOURCES) $(FLOW)/5_2_drt.odb
+	@$(STAMP) $@ $(ECO_SOURCES) $(FLOW)/5_2_drt.odb THREADS=$(THREADS)
 
 $(STAMPS)/5_4_eco: $(FLOW)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $(ECO_SOURCES) $(FLOW)/5_3_eco.odb
+	@$(STAMP) $@ $(ECO_SOURCES) $(FLOW)/5_3_eco.odb THREADS=$(THREADS)
 
 $(STAMPS)/5_5_eco: $(FLOW)/5_4_eco.odb FORCE
-	@$(STAMP) $@ $(ECO_SOURCES) $(FLOW)/5_4_eco.odb
+	@$(STAMP) $@ $(ECO_SOURCES) $(FLOW)/5_4_eco.odb THREADS=$(THREADS)
 
 $(STAMPS)/5_6_eco: $(FLOW)/5_5_eco.odb FORCE
-	@$(STAMP) $@ flow/eco_extract.tcl flow/eco_last.tcl flow/eco_antennas.tcl $(STAGE_SOURCES) $(FLOW)/5_5_eco.odb
+	@$(STAMP) $@ flow/eco_extract.tcl flow/eco_last.tcl flow/eco_antennas.tcl $(STAGE_SOURCES) $(FLOW)/5_5_eco.odb THREADS=$(THREADS)
 
 $(STAMPS)/6_final: $(FLOW)/5_6_eco.odb FORCE
-	@$(STAMP) $@ flow/final.tcl $(STAGE_SOURCES) $(FLOW)/5_6_eco.odb
+	@$(STAMP) $@ flow/final.tcl $(STAGE_SOURCES) $(FLOW)/5_6_eco.odb THREADS=$(THREADS)
 
 $(STAMPS)/6_gds: $(FLOW)/6_final.odb FORCE
 	@$(STAMP) $@ flow/stream.py flow/image.py $(FLOW)/6_final.def $(KIT)/manifest.txt
@@ -217,10 +219,10 @@ VIEW_CORNERS := slow typ fast
 VIEW_SDC := flow/handoff_sdc.tcl constraints/murre_tfp.func.sdc constraints/murre_tfp.shift.sdc constraints/murre_tfp.common.sdc
 
 $(STAMPS)/7_views: $(FLOW)/6_final.odb FORCE
-	@$(STAMP) $@ flow/views.tcl flow/load.tcl $(KIT)/manifest.txt $(FLOW)/6_final.odb
+	@$(STAMP) $@ flow/views.tcl flow/load.tcl $(KIT)/manifest.txt $(FLOW)/6_final.odb THREADS=$(THREADS)
 
 $(VIEW_CORNERS:%=$(STAMPS)/7_views_%): $(STAMPS)/7_views_%: $(FLOW)/6_final.odb FORCE
-	@$(STAMP) $@ flow/views_corner.tcl flow/load.tcl $(VIEW_SDC) $(KIT)/manifest.txt $(FLOW)/6_final.odb
+	@$(STAMP) $@ flow/views_corner.tcl flow/load.tcl $(VIEW_SDC) $(KIT)/manifest.txt $(FLOW)/6_final.odb THREADS=$(THREADS)
 
 views: $(VIEWS)/murre_tfp.lef $(VIEW_CORNERS:%=$(VIEWS)/murre_tfp_%.lib)
 

@@ -6,11 +6,11 @@ proc read_views {} {
   global kit
   read_lef $kit/platform/sg13g2_tech.lef
   read_lef $kit/platform/sg13g2_stdcell.lef
-  foreach lef [glob $kit/sram/lef/RM_IHPSG13_1P_*.lef] {
+  foreach lef [lsort [glob $kit/sram/lef/RM_IHPSG13_1P_*.lef]] {
     read_lef $lef
   }
   read_liberty $kit/platform/sg13g2_stdcell_slow_1p08V_125C.lib
-  foreach lib [glob $kit/sram/lib/RM_IHPSG13_1P_*_slow_1p08V_125C.lib] {
+  foreach lib [lsort [glob $kit/sram/lib/RM_IHPSG13_1P_*_slow_1p08V_125C.lib]] {
     read_liberty $lib
   }
 }
@@ -18,7 +18,7 @@ proc read_views {} {
 proc load_stage {odb} {
   global kit
   read_liberty $kit/platform/sg13g2_stdcell_slow_1p08V_125C.lib
-  foreach lib [glob $kit/sram/lib/RM_IHPSG13_1P_*_slow_1p08V_125C.lib] {
+  foreach lib [lsort [glob $kit/sram/lib/RM_IHPSG13_1P_*_slow_1p08V_125C.lib]] {
     read_liberty $lib
   }
   read_db $odb
@@ -45,7 +45,7 @@ proc load_corners {odb} {
   define_corners slow fast
   foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
     read_liberty -corner $corner $kit/platform/sg13g2_stdcell_$name.lib
-    foreach lib [glob $kit/sram/lib/RM_IHPSG13_1P_*_$name.lib] {
+    foreach lib [lsort [glob $kit/sram/lib/RM_IHPSG13_1P_*_$name.lib]] {
       read_liberty -corner $corner $lib
     }
   }

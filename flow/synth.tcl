@@ -8,7 +8,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # cells and memories as black boxes
 read_liberty -lib $slow_lib
-foreach lib [glob $kit/sram/lib/*_slow_1p08V_125C.lib] {
+foreach lib [lsort [glob $kit/sram/lib/*_slow_1p08V_125C.lib]] {
   read_liberty -lib $lib
 }
 

@@ -164,7 +164,9 @@ the kit is committed: `make kit` copies the memory library into
 | `python3 model/gen_cases.py` | writes the test cases into `tests/cases` |
 
 `THREADS` (1 to 8, default 4) pins the thread count of every OpenROAD step,
-so runs repeat exactly; the runs on record used 8. The flow's stages, in
+so runs repeat exactly; the runs on record used 8. Each OpenROAD stage's
+stamp in `build/flow/stamps` holds the count, so a change of `THREADS`
+runs every such stage again and one build folder never mixes counts. The flow's stages, in
 order: synthesis, floorplan (outline, macros, pins, scan flops, memory
 channels and write-data spines, port buffers, power grid), timing-driven
 global placement, scan stitching, placement with repair, clock trees
