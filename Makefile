@@ -53,8 +53,8 @@ final: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
 # stamps follow the content of every input, so a fresh checkout rebuilds nothing that is unchanged
-# Every OpenROAD stage also stamps THREADS, since the placer's and the router's results can depend on
-# the thread count, and one build folder must not mix stages run at different counts.
+# Every OpenROAD stage also stamps THREADS, since a multi-threaded step can give another result at
+# another count, and one build folder must not mix stages run at different counts.
 $(STAMPS)/kit: FORCE
 	@$(STAMP) $@ scripts/setup_kit.py PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 

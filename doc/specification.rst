@@ -360,9 +360,10 @@ Sizes and margins
      - 846,424 µm²
 
 The L was sized at RTL freeze, its area being the synthesized cell area
-plus the macro area over the starting utilization of 53%. The bounding box is W x H with the notch cut
-out, so the L has 0.82·W·H. The notch must stay wider than a macro with
-20 µm halos on both sides (824.5 µm), which sets W ≥ 2,062 µm. The left
+plus the macro area over the starting utilization of 53%. The bounding box
+is W x H with the notch cut out, so the L has 0.82·W·H. The notch must
+stay wider than a macro with 20 µm halos on both sides (824.5 µm), which
+sets W ≥ 2,062 µm. The left
 column holds three stations of two banks with their channels
 (6 x 118.78 + 3 x 100 = 1,013 µm) and the matcher band between stations 1
 and 2, which sets H ≥ 1,400 µm or so. The top row holds stations 2 and 3
@@ -373,9 +374,9 @@ them. The outline fixed from the first synthesis is given in
 Its six corners are committed as data (``flow/murre_tfp.outline``), on
 the 0.48 µm site and 3.78 µm row grid, and the floorplan is drawn from
 them alone. A later synthesis moves only the utilization of the L, which
-the floorplan stage reports in ``build/flow/reports/outline.txt``. The floorplan
-check in CI fails unless the floorplan and the placed database carry
-exactly that polygon.
+the floorplan stage reports in ``build/flow/reports/outline.txt``. The
+floorplan check in CI fails unless the floorplan and the placed database
+carry exactly that polygon.
 
 Power grid
 ----------
