@@ -12,6 +12,7 @@ design = Design(tech)
 design.evalTclString(f"set_thread_count {os.environ['THREADS']}")
 design.readDb(f"{flow}/3_1_global_place.odb")
 block = design.getBlock()
+db = block.getDataBase()
 dbu = block.getDbUnitsPerMicron()
 
 CHAINS = 16
@@ -172,9 +173,7 @@ def depth(inst):
     return 0.0 if channel is None else abs(centre(inst)[0] - channel[5])
 
 
-# The smaller domain comes first, so that exactly one chain changes clock, and does so once. The
-# change from axi_aclk to clk needs no lockup latch, because both trees are balanced to the same
-# mean arrival and shift times this one path for hold like any other.
+# The smaller domain comes first, so that exactly one chain changes clock, and does so once.
 order = sorted(set(domains.values()), key=lambda clock: (sum(1 for c in domains.values() if c == clock), clock))
 rank = {clock: index for index, clock in enumerate(order)}
 flops.sort(key=lambda inst: (rank[domains[inst.getName()]], angle(inst), radius(inst), depth(inst)))
@@ -232,6 +231,40 @@ for index, members in enumerate(chains):
     if changes > 1:
         fail(f"chain {index} changes its clock {changes} times")
 
+# lockup latch at the clock change
+# The latch is open while the launching clock is low, so the bit launched on a rising edge of the
+# last flop of one domain reaches the first flop of the other half a shift period later. Shift then
+# tolerates nearly half a period of skew between the two clock ports in either direction.
+LATCH = "sg13g2_dllrq_1"
+TIE = "sg13g2_tiehi"
+launches = {}
+for index, members in enumerate(chains):
+    for launch, capture in zip(members, members[1:]):
+        if domains[launch.getName()] != domains[capture.getName()]:
+            launches[launch.getName()] = index
+
+
+def lockup(index, launch, data):
+    latch = odb.dbInst_create(block, db.findMaster(LATCH), f"scan_lockup_{index}")
+    tie = odb.dbInst_create(block, db.findMaster(TIE), f"scan_lockup_{index}_tie")
+    high = odb.dbNet_create(block, f"scan_lockup_{index}_high")
+    out = odb.dbNet_create(block, f"scan_lockup_{index}_q")
+    latch.findITerm("D").connect(data)
+    latch.findITerm("GATE_N").connect(launch.findITerm("CLK").getNet())
+    tie.findITerm("L_HI").connect(high)
+    latch.findITerm("RESET_B").connect(high)
+    latch.findITerm("Q").connect(out)
+
+    # beside the launching flop, for the legalizer to settle
+    x, y = launch.getLocation()
+    x += launch.getMaster().getWidth()
+    for inst in (latch, tie):
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+        x += inst.getMaster().getWidth()
+    return out
+
+
 # scan enable to every flop, behind the port buffer
 scan_enable = port_buffer(block.findBTerm("scan_en")).findITerm("X").getNet()
 for members in chains:
@@ -244,6 +277,8 @@ for index, members in enumerate(chains):
     for flop in members:
         reconnect(flop.findITerm("SCD"), data)
         data = flop.findITerm("Q").getNet()
+        if flop.getName() in launches:
+            data = lockup(index, flop, data)
 
     # scan_out is tied low in the RTL: its tie cell goes, and the port buffer takes the last flop's output
     output_buffer = driver(scan_out[index].getNet())
@@ -270,7 +305,10 @@ with open(f"{flow}/reports/scan_chains.txt", "w") as report:
     report.write(f"\nchains of {min(lengths)} to {max(lengths)} flops; distances are from the scan pin to the flop\n")
     for index, members in enumerate(chains):
         report.write(f"\nchain {index} scan_in[{index}] -> scan_out[{index}]\n")
-        report.writelines(f"  {name(flop)}\n" for flop in members)
+        for flop in members:
+            report.write(f"  {name(flop)}\n")
+            if flop.getName() in launches:
+                report.write(f"  scan_lockup_{index} ({LATCH}, open while {domains[flop.getName()]} is low)\n")
 print("".join(open(f"{flow}/reports/scan_chains.txt").readlines()[:CHAINS + 3]))
 
 design.writeDb(f"{flow}/3_2_scan_stitch.odb")

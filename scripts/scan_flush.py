@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a gate-level netlist, holds them to the balance and end rules, and shifts a
-pattern through all of them in Icarus.
+"""Traces the scan chains of a gate-level netlist, holds them to the balance, end and lockup rules, and
+shifts a pattern through all of them in Icarus, with the two clock ports in phase and skewed both ways.
 
 Usage: scripts/scan_flush.py NETLIST.v --channel-cells CHANNEL_CELLS.txt [--out DIR] [--timeout SECONDS]
 """
@@ -21,8 +21,13 @@ SYNCHRONIZER = re.compile(r"\.stage[12](\$|$)")
 PATTERN = "0011" * 8 + "0000000100000000" + "1111111011111111"
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTERS = re.compile(r"sg13g2_inv_")
-HELD = {"clk": "clock", "axi_aclk": "clock", "rst_n": "1'b1", "axi_aresetn": "1'b1", "scan_en": "1'b1",
+LATCHES = re.compile(r"sg13g2_dl[hl]")
+CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_")
+CLOCKS = ("clk", "axi_aclk")
+HELD = {"clk": "core_clock", "axi_aclk": "axi_clock", "rst_n": "1'b1", "axi_aresetn": "1'b1", "scan_en": "1'b1",
         "test_mode": "1'b1", "scan_in": "scan_in"}
+# clk port against axi_aclk port in each pass, in ns; positive is clk late
+SKEWS = (0.0, 20.0, -20.0)
 
 
 def fail(message):
@@ -120,18 +125,24 @@ def read_netlist(path, outputs):
         return net
 
     loads = defaultdict(list)
+    drivers = {}
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
-            if net and not net.startswith("{") and pin not in outputs[cell]:
+            if not net or net.startswith("{"):
+                continue
+            if pin in outputs[cell]:
+                drivers[canonical(net)] = (name, pin)
+            else:
                 loads[canonical(net)].append((name, pin))
     port_bits = defaultdict(list)
     for name, (direction, width) in ports.items():
         for bit in [f"{name}[{index}]" for index in range(width)] if width else [name]:
             port_bits[canonical(bit)].append(bit)
-    return top, ports, instances, loads, port_bits, canonical
+    return top, ports, instances, loads, drivers, port_bits, canonical
 
 
 def trace_chains(instances, loads, port_bits, canonical, outputs):
+    """Each chain as its flops, its parity and the latches on it, each latch with the number of flops before it."""
     def follow(net, parity):
         found = []
         pending = [(canonical(net), parity)]
@@ -144,7 +155,7 @@ def trace_chains(instances, loads, port_bits, canonical, outputs):
             found += [(bit, parity) for bit in port_bits.get(net, []) if bit.startswith("scan_out[")]
             for name, pin in loads.get(net, []):
                 cell, pins = instances[name]
-                if pin == "SCD":
+                if pin == "SCD" or (pin == "D" and LATCHES.match(cell)):
                     found.append((name, parity))
                 elif BUFFERS.match(cell) or INVERTERS.match(cell):
                     pending += [(canonical(pins[out]), parity ^ bool(INVERTERS.match(cell)))
@@ -155,6 +166,7 @@ def trace_chains(instances, loads, port_bits, canonical, outputs):
     chained = set()
     for index in range(CHAINS):
         members = []
+        latches = []
         net = f"scan_in[{index}]"
         parity = False
         while True:
@@ -172,11 +184,14 @@ def trace_chains(instances, loads, port_bits, canonical, outputs):
             if step in chained:
                 fail(f"chain {index} {where} returns to {step}, which is already on a chain")
             chained.add(step)
-            members.append(step)
+            if LATCHES.match(instances[step][0]):
+                latches.append((len(members), step))
+            else:
+                members.append(step)
             net = instances[step][1].get("Q")
             if net is None:
                 fail(f"chain {index}: {step} has no Q connection")
-        chains.append((members, parity))
+        chains.append((members, parity, latches))
 
     scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
     left = sorted(scan_flops - chained)
@@ -185,15 +200,91 @@ def trace_chains(instances, loads, port_bits, canonical, outputs):
     return chains
 
 
+def clock_of(instances, drivers, port_bits, canonical, name):
+    """The clock port behind a flop or latch, through buffers, inverters and clock gates, and whether it is inverted."""
+    cell, pins = instances[name]
+    net = pins.get("CLK") or pins.get("GATE") or pins.get("GATE_N")
+    inverted = False
+    for _ in range(64):
+        if net is None:
+            return None, inverted
+        net = canonical(net)
+        clocks = [bit for bit in port_bits.get(net, []) if bit in CLOCKS]
+        if clocks:
+            return clocks[0], inverted
+        if net not in drivers:
+            return None, inverted
+        source, _ = drivers[net]
+        cell, pins = instances[source]
+        if CLOCK_GATES.match(cell):
+            net = pins.get("CLK")
+        elif BUFFERS.match(cell) or INVERTERS.match(cell):
+            inverted ^= bool(INVERTERS.match(cell))
+            net = pins.get("A")
+        else:
+            return None, inverted
+    return None, inverted
+
+
+def lockup_rules(chains, instances, clock):
+    """One lockup latch wherever a chain changes clock, open while the launching flop's clock is low, and none elsewhere."""
+    problems = []
+    changes = 0
+    for index, (members, _, latches) in enumerate(chains):
+        for flop in members:
+            source, inverted = clock(flop)
+            if source is None:
+                problems.append(f"chain {index}: the clock of {flop} leads to neither {' nor '.join(CLOCKS)}")
+            elif inverted:
+                problems.append(f"chain {index}: {flop} takes the falling edge of {source}")
+        if problems:
+            continue
+        after = defaultdict(list)
+        for position, latch in latches:
+            after[position].append(latch)
+        for position in range(len(members) + 1):
+            launch = members[position - 1] if position > 0 else None
+            capture = members[position] if position < len(members) else None
+            here = after.get(position, [])
+            if launch is None or capture is None:
+                problems += [f"chain {index}: latch {latch} outside the flops of the chain" for latch in here]
+                continue
+            launching, capturing = clock(launch)[0], clock(capture)[0]
+            if launching == capturing:
+                problems += [f"chain {index}: latch {latch} between two {launching} flops" for latch in here]
+                continue
+            changes += 1
+            change = f"chain {index} changes from {launching} to {capturing} after {launch}"
+            if not here:
+                problems.append(f"{change} without a lockup latch")
+                continue
+            if len(here) > 1:
+                problems.append(f"{change} through {len(here)} latches")
+                continue
+            latch = here[0]
+            source, inverted = clock(latch)
+            open_high = "GATE" in instances[latch][1]
+            open_level = "high" if open_high != inverted else "low"
+            if source != launching or open_level != "low":
+                problems.append(f"{change} through the latch {latch}, open while {source} is {open_level}, "
+                                f"not while {launching} is low")
+    print(f"scan_flush: {changes} clock changes along the chains, each through one lockup latch open while the "
+          f"launching clock is low" if not problems else "scan_flush: lockup latches")
+    for problem in problems:
+        print(f"scan_flush: FAIL {problem}")
+    if problems:
+        fail(f"{len(problems)} breaches of the lockup rules")
+
+
 def chain_rules(chains, channel_cells):
     """Chains within BALANCE of their mean length, none starting or ending in a memory channel or on a synchronizer stage."""
     problems = []
-    lengths = [len(members) for members, _ in chains]
+    lengths = [len(members) for members, _, _ in chains]
     mean = sum(lengths) / CHAINS
     for index, length in enumerate(lengths):
         if abs(length - mean) > BALANCE * mean:
             problems.append(f"chain {index} holds {length} flops, {100 * (length - mean) / mean:+.0f} % off the mean of {mean:.1f}")
-    for index, (members, _) in enumerate(chains):
+    for index, (members, _, _) in enumerate(chains):
         if not members:
             problems.append(f"chain {index} holds no flop")
             continue
@@ -219,9 +310,10 @@ def testbench(top, ports, chains):
             connections.append(f".{name}({value})")
         elif name == "scan_out":
             connections.append(".scan_out(scan_out)")
-    longest = max(len(members) for members, _ in chains)
+    longest = max(len(members) for members, _, _ in chains)
     lengths = "\n".join(f"    length[{index}] = {len(members)};\n    inverted[{index}] = 1'b{int(parity)};"
-                        for index, (members, parity) in enumerate(chains))
+                        for index, (members, parity, _) in enumerate(chains))
+    skews = "\n".join(f"    skew[{index}] = {value:.3f};" for index, value in enumerate(SKEWS))
     return f"""`timescale 1ns/1ps
 // generated by scripts/scan_flush.py
 
@@ -229,16 +321,22 @@ module scan_flush_tb;
 
   localparam integer PATTERN = {len(PATTERN)};
   localparam integer CYCLES = {longest + len(PATTERN)};
+  localparam integer PASSES = {len(SKEWS)};
   localparam [PATTERN-1:0] BITS = {len(PATTERN)}'b{PATTERN[::-1]};
 
-  reg clock = 1'b0;
+  reg core_clock = 1'b0;
+  reg axi_clock = 1'b0;
   reg [{CHAINS - 1}:0] scan_in = 0;
   wire [{CHAINS - 1}:0] scan_out;
   integer length [0:{CHAINS - 1}];
   reg inverted [0:{CHAINS - 1}];
+  real skew [0:PASSES - 1];
+  real core_delay;
+  real axi_delay;
   integer mismatches [0:{CHAINS - 1}];
   integer unknown [0:{CHAINS - 1}];
   integer first [0:{CHAINS - 1}];
+  integer pass;
   integer cycle;
   integer chain;
   integer position;
@@ -247,41 +345,49 @@ module scan_flush_tb;
     {(',' + chr(10) + '    ').join(connections)}
   );
 
-  // shift clock of 20 MHz on both clock ports
+  // shift clock of 20 MHz on both clock ports, clk delayed by skew against axi_aclk
   initial begin
 {lengths}
-    for (chain = 0; chain < {CHAINS}; chain = chain + 1) begin
-      mismatches[chain] = 0;
-      unknown[chain] = 0;
-      first[chain] = -1;
-    end
+{skews}
 
-    for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
-      scan_in = cycle < PATTERN ? {{{CHAINS}{{BITS[cycle]}}}} : 0;
-      #12.5 clock = 1'b1;
-      #12.5;
-
-      // after edge cycle the last flop of a chain holds the bit shifted in length - 1 edges earlier
+    for (pass = 0; pass < PASSES; pass = pass + 1) begin
+      core_delay = skew[pass] > 0.0 ? skew[pass] : 0.0;
+      axi_delay = skew[pass] < 0.0 ? -skew[pass] : 0.0;
       for (chain = 0; chain < {CHAINS}; chain = chain + 1) begin
-        position = cycle + 1 - length[chain];
-        if (position >= 0 && position < PATTERN) begin
-          if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1)
-            unknown[chain] = unknown[chain] + 1;
-          if (scan_out[chain] !== (BITS[position] ^ inverted[chain])) begin
-            mismatches[chain] = mismatches[chain] + 1;
-            if (first[chain] < 0)
-              first[chain] = position;
+        mismatches[chain] = 0;
+        unknown[chain] = 0;
+        first[chain] = -1;
+      end
+
+      for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
+        scan_in = cycle < PATTERN ? {{{CHAINS}{{BITS[cycle]}}}} : 0;
+        core_clock <= #(12.5 + core_delay) 1'b1;
+        core_clock <= #(37.5 + core_delay) 1'b0;
+        axi_clock <= #(12.5 + axi_delay) 1'b1;
+        axi_clock <= #(37.5 + axi_delay) 1'b0;
+        #49;
+
+        // after edge cycle the last flop of a chain holds the bit shifted in length - 1 edges earlier
+        for (chain = 0; chain < {CHAINS}; chain = chain + 1) begin
+          position = cycle + 1 - length[chain];
+          if (position >= 0 && position < PATTERN) begin
+            if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1)
+              unknown[chain] = unknown[chain] + 1;
+            if (scan_out[chain] !== (BITS[position] ^ inverted[chain])) begin
+              mismatches[chain] = mismatches[chain] + 1;
+              if (first[chain] < 0)
+                first[chain] = position;
+            end
           end
         end
+        #1;
       end
-      #12.5 clock = 1'b0;
-      #12.5;
-    end
 
-    for (chain = 0; chain < {CHAINS}; chain = chain + 1)
-      $display("chain %0d length %0d mismatches %0d unknown %0d first %0d", chain, length[chain],
-               mismatches[chain], unknown[chain], first[chain]);
-    $display("scan flush done after %0d cycles", CYCLES);
+      for (chain = 0; chain < {CHAINS}; chain = chain + 1)
+        $display("pass %0d chain %0d length %0d mismatches %0d unknown %0d first %0d", pass, chain, length[chain],
+                 mismatches[chain], unknown[chain], first[chain]);
+    end
+    $display("scan flush done after %0d passes of %0d cycles", PASSES, CYCLES);
     $finish;
   end
 
@@ -327,12 +433,13 @@ def main():
 
     models = cell_models(out)
     outputs = outputs_of_models(models)
-    top, ports, instances, loads, port_bits, canonical = read_netlist(args.netlist, outputs)
-    for port in ("scan_in", "scan_out", "scan_en", "test_mode"):
+    top, ports, instances, loads, drivers, port_bits, canonical = read_netlist(args.netlist, outputs)
+    for port in ("scan_in", "scan_out", "scan_en", "test_mode") + CLOCKS:
         if port not in ports:
             fail(f"{args.netlist} has no port {port}")
     chains = trace_chains(instances, loads, port_bits, canonical, outputs)
-    print(f"scan_flush: {sum(len(members) for members, _ in chains)} scan flops on {CHAINS} chains in {args.netlist}")
+    print(f"scan_flush: {sum(len(members) for members, _, _ in chains)} scan flops and "
+          f"{sum(len(latches) for _, _, latches in chains)} lockup latches on {CHAINS} chains in {args.netlist}")
     try:
         channel_cells = {line.strip().replace("\\", "") for line in open(args.channel_cells) if line.strip()}
     except OSError as error:
@@ -340,6 +447,14 @@ def main():
     if not channel_cells:
         fail(f"{args.channel_cells} names no cell")
     chain_rules(chains, channel_cells)
+    clocks = {}
+
+    def clock(name):
+        if name not in clocks:
+            clocks[name] = clock_of(instances, drivers, port_bits, canonical, name)
+        return clocks[name]
+
+    lockup_rules(chains, instances, clock)
 
     # simulation
     bench = out / "scan_flush_tb.v"
@@ -347,23 +462,32 @@ def main():
     output = simulate("scan_flush_tb", bench, args.netlist, models, out, args.timeout)
 
     # results
-    results = {int(found[0]): [int(value) for value in found[1:]] for found in
-               re.findall(r"^chain (\d+) length (\d+) mismatches (\d+) unknown (\d+) first (-?\d+)$", output, re.M)}
-    if "scan flush done" not in output or sorted(results) != list(range(CHAINS)):
+    results = {(int(found[0]), int(found[1])): [int(value) for value in found[2:]] for found in
+               re.findall(r"^pass (\d+) chain (\d+) length (\d+) mismatches (\d+) unknown (\d+) first (-?\d+)$", output, re.M)}
+    expected = [(index, chain) for index in range(len(SKEWS)) for chain in range(CHAINS)]
+    if "scan flush done" not in output or sorted(results) != expected:
         print(output[-3000:])
-        fail("the simulation ended without a result for every chain")
-    failed = 0
-    print(f"{'chain':>5} {'flops':>6} {'inverted':>8} {'mismatches':>10} {'unknown':>7}  result")
-    for index, (members, parity) in enumerate(chains):
-        length, mismatches, unknown, first = results[index]
-        passed = mismatches == 0 and unknown == 0
-        failed += not passed
-        detail = "" if passed else f"  first wrong bit {first} of the pattern"
-        print(f"{index:>5} {length:>6} {'yes' if parity else 'no':>8} {mismatches:>10} {unknown:>7}  "
-              f"{'PASS' if passed else 'FAIL'}{detail}")
+        fail("the simulation ended without a result for every chain and skew")
+    failed = set()
+    headings = [f"clk {value:+.0f} ns" for value in SKEWS]
+    print(f"{'chain':>5} {'flops':>6} {'latches':>7} {'inverted':>8}  " + "  ".join(f"{heading:>16}" for heading in headings)
+          + "  result")
+    for chain, (members, parity, latches) in enumerate(chains):
+        cells = []
+        details = []
+        for index, value in enumerate(SKEWS):
+            length, mismatches, unknown, first = results[index, chain]
+            cells.append(f"{mismatches:>7} {unknown:>8}")
+            if mismatches or unknown:
+                failed.add(chain)
+                details.append(f"first wrong bit {first} of the pattern with clk {value:+.0f} ns")
+        print(f"{chain:>5} {len(members):>6} {len(latches):>7} {'yes' if parity else 'no':>8}  " + "  ".join(cells) + "  "
+              + ("FAIL  " + ", ".join(details) if chain in failed else "PASS"))
+    print("mismatched and unknown bits at each skew of the clk port against the axi_aclk port")
     if failed:
-        fail(f"{failed} of {CHAINS} chains lose or corrupt the pattern")
-    print(f"scan_flush: PASS, {len(PATTERN)} bits through each of {CHAINS} chains")
+        fail(f"{len(failed)} of {CHAINS} chains lose or corrupt the pattern")
+    print(f"scan_flush: PASS, {len(PATTERN)} bits through each of {CHAINS} chains with clk "
+          + ", ".join(f"{value:+.0f}" for value in SKEWS) + " ns against axi_aclk")
 
 
 if __name__ == "__main__":

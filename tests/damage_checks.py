@@ -65,6 +65,8 @@ def scan_chains(text):
                     return entry or (name, pin), name
                 if re.match(r"sg13g2_(buf|dlygate)", cell) and pin == "A":
                     pending.append((canonical(pins["X"]), entry or (name, pin)))
+                if re.match(r"sg13g2_dl[hl]", cell) and pin == "D":
+                    pending.append((canonical(pins["Q"]), entry or (name, pin)))
         raise ValueError(f"no scan path onward from {net}")
 
     chains = []
@@ -157,6 +159,32 @@ def reset_less(text):
     text = replace_pin(text, found, "D", pins["Q"])
     found = next(item[0] for item in instances(text) if item[2] == name)
     return replace_pin(text, found, "RESET_B", high)
+
+
+def lockup_latch(text):
+    cells = [item for item in instances(text) if re.match(r"sg13g2_dl[hl]", item[1])]
+    if len(cells) != 1:
+        raise ValueError(f"{len(cells)} latches, not one lockup latch")
+    return cells[0]
+
+
+def lockup_bypassed(text):
+    """The lockup latch taken out and the flop after it fed from the latch's input, so that the chain changes clock without it."""
+    latch, _, name, pins = lockup_latch(text)
+    text = text[:latch.start()] + text[latch.end():]
+    loads = [item for item in instances(text) if item[3].get("SCD") == pins["Q"]]
+    if len(loads) != 1:
+        raise ValueError(f"{len(loads)} scan inputs on {pins['Q']}")
+    found, _, load, _ = loads[0]
+    print(f"{name} taken out, {load} takes {pins['D']}")
+    return replace_pin(text, found, "SCD", pins["D"] + " " if pins["D"].startswith("\\") else pins["D"])
+
+
+def lockup_wrong_clock(text):
+    """The lockup latch clocked from the clk port, the clock of the flop that it feeds."""
+    found, _, name, pins = lockup_latch(text)
+    print(f"{name} clocked from clk instead of {pins['GATE_N']}")
+    return replace_pin(text, found, "GATE_N", "clk")
 
 
 def withdrawn_netlist(text):

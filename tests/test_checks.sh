@@ -52,6 +52,8 @@ python3 tests/damage_checks.py reset_less $NETLIST $OUT/reset_less.v
 python3 tests/damage_checks.py withdrawn_netlist $NETLIST $OUT/withdrawn.v
 python3 tests/damage_checks.py chain_end_channel $NETLIST $OUT/chain_end_channel.v $CHANNEL_CELLS
 python3 tests/damage_checks.py chain_long $NETLIST $OUT/chain_long.v
+python3 tests/damage_checks.py lockup_bypassed $NETLIST $OUT/lockup_bypassed.v
+python3 tests/damage_checks.py lockup_wrong_clock $NETLIST $OUT/lockup_wrong_clock.v
 $PYTHON_EXE tests/damage_checks.py withdrawn_gds $GDS $OUT/withdrawn.gds
 $PYTHON_EXE tests/damage_checks.py strap_beyond $GDS $OUT/strap_beyond.gds
 openroad -python -no_splash tests/damage_checks.py sram_clock $ODB $OUT/sram_clock.odb 2>&1 | grep -v '^\[WARNING ORD-0039\]'
@@ -68,6 +70,10 @@ fails scan_flush_enable "chains lose or corrupt" $FLUSH $OUT/scan_enable.v --out
 fails scan_flush_end_channel "FAIL chain .* ends on .*, in a memory channel" \
   $FLUSH $OUT/chain_end_channel.v --out $OUT/scan_flush_end_channel
 fails scan_flush_long "FAIL chain 2 holds [0-9]* flops, +30 % off the mean" $FLUSH $OUT/chain_long.v --out $OUT/scan_flush_long
+fails scan_flush_lockup_bypassed "FAIL chain 0 changes from axi_aclk to clk after .* without a lockup latch" \
+  $FLUSH $OUT/lockup_bypassed.v --out $OUT/scan_flush_lockup_bypassed
+fails scan_flush_lockup_wrong_clock "FAIL chain 0 .* through the latch .*, open while clk is low, not while axi_aclk is low" \
+  $FLUSH $OUT/lockup_wrong_clock.v --out $OUT/scan_flush_lockup_wrong_clock
 fails scan_flush_missing "cannot read" $FLUSH $OUT/missing.v --out $OUT/scan_flush_missing
 fails scan_flush_no_channel_list "cannot read" \
   python3 scripts/scan_flush.py $NETLIST --channel-cells $OUT/missing.txt --out $OUT/scan_flush_no_channel_list
