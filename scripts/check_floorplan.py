@@ -291,7 +291,7 @@ check("port buffers off the channels", not misplaced, f"{len(misplaced)} in a ch
 # scan chains
 def clock_source(inst):
     seen = set()
-    term = inst.findITerm("CLK")
+    term = inst.findITerm("CLK") or inst.findITerm("GATE_N") or inst.findITerm("GATE")
     while term is not None and term.getNet() is not None:
         net = term.getNet()
         if net.getName() in seen:
@@ -308,7 +308,7 @@ def clock_source(inst):
     return None
 
 
-def next_in_chain(net):
+def next_in_chain(net, latches):
     pending = [net]
     visited = set()
     while pending:
@@ -320,9 +320,13 @@ def next_in_chain(net):
             if port.getName().startswith("scan_out"):
                 return port.getName()
         for item in current.getITerms():
+            cell = item.getInst().getMaster().getName()
             if item.getMTerm().getName() == "SCD":
                 return item.getInst()
-            if item.isInputSignal() and re.match(r"sg13g2_(buf|dlygate)", item.getInst().getMaster().getName()):
+            if item.isInputSignal() and re.match(r"sg13g2_(buf|dlygate)", cell):
+                pending += [out.getNet() for out in item.getInst().getITerms() if out.isOutputSignal() and out.getNet()]
+            if item.getMTerm().getName() == "D" and re.match(r"sg13g2_dl[hl]", cell):
+                latches.append(item.getInst())
                 pending += [out.getNet() for out in item.getInst().getITerms() if out.isOutputSignal() and out.getNet()]
     return None
 
@@ -334,7 +338,8 @@ for index in range(CHAINS):
     port = block.findBTerm(f"scan_in[{index}]")
     problem = "no scan_in port" if port is None or port.getNet() is None else ""
     members = []
-    step = next_in_chain(port.getNet()) if not problem else None
+    latches = {}
+    step = next_in_chain(port.getNet(), latches.setdefault(0, [])) if not problem else None
     while not problem and step is not None and not isinstance(step, str):
         if step.getName() in chained:
             problem = f"{step.getName()} in two chains"
@@ -342,14 +347,30 @@ for index in range(CHAINS):
         chained.add(step.getName())
         members.append(step)
         out = step.findITerm("Q")
-        step = next_in_chain(out.getNet()) if out is not None and out.getNet() is not None else None
+        passed = latches.setdefault(len(members), [])
+        step = next_in_chain(out.getNet(), passed) if out is not None and out.getNet() is not None else None
     if not problem and step != f"scan_out[{index}]":
         problem = f"ends at {step if isinstance(step, str) else 'no scan_out'}"
     clocks = [clock_source(member) for member in members]
     changes = sum(1 for a, b in zip(clocks, clocks[1:]) if a != b)
     if not problem and (not members or None in clocks or changes > 1):
         problem = f"clocks {' then '.join(dict.fromkeys(str(clock) for clock in clocks))}, changed {changes} times"
-    check(f"chain {index}", not problem, problem or f"{len(members)} flops on {' then '.join(dict.fromkeys(clocks))}")
+
+    # one lockup latch at a change of clock, on the launching clock, and none elsewhere
+    for position, passed in latches.items():
+        if problem:
+            break
+        launch = clocks[position - 1] if 0 < position <= len(clocks) else None
+        capture = clocks[position] if position < len(clocks) else None
+        if launch != capture and launch is not None and capture is not None and len(passed) != 1:
+            problem = f"{len(passed)} lockup latches where the clock changes from {launch} to {capture}"
+        elif passed and (launch == capture or launch is None or capture is None):
+            problem = f"lockup latch {passed[0].getName()} where the clock does not change"
+        elif passed and clock_source(passed[0]) != launch:
+            problem = f"lockup latch {passed[0].getName()} clocked from {clock_source(passed[0])}, not {launch}"
+    lockups = [latch.getName() for passed in latches.values() for latch in passed]
+    check(f"chain {index}", not problem, problem or f"{len(members)} flops on {' then '.join(dict.fromkeys(clocks))}"
+          + (f" through {', '.join(lockups)}" if lockups else ""))
     if not problem:
         chains[index] = members
 check("every scan flop chained", chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops")

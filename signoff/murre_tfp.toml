@@ -58,6 +58,11 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are decoded by word, so the byte offset is not read"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes from axi_aclk to clk flops, open while axi_aclk is low, so that shift tolerates nearly half a period of skew between the two clock ports; it feeds only a scan data input"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

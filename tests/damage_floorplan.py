@@ -2,7 +2,7 @@
 
 Run with openroad -python: damage_floorplan.py PLACED.odb DAMAGED.odb [FAULT]
 Without FAULT every fault is planted: bank_turned, station_pushed, pin_moved, port_unbuffered,
-chain_end_channel and chain_long.
+chain_end_channel, chain_long and lockup_bypassed.
 """
 
 import math
@@ -86,7 +86,9 @@ def onward(net):
         for iterm in current.getITerms():
             if iterm.getMTerm().getName() == "SCD":
                 return entry or iterm, iterm.getInst()
-            if iterm.isInputSignal() and re.match(r"sg13g2_(buf|dlygate)", iterm.getInst().getMaster().getName()):
+            cell = iterm.getInst().getMaster().getName()
+            if iterm.isInputSignal() and (re.match(r"sg13g2_(buf|dlygate)", cell) or
+                                          (re.match(r"sg13g2_dl[hl]", cell) and iterm.getMTerm().getName() == "D")):
                 pending += [(out.getNet(), entry or iterm) for out in iterm.getInst().getITerms()
                             if out.isOutputSignal() and out.getNet() is not None]
     raise ValueError(f"no scan path onward from {net.getName()}")
@@ -142,7 +144,23 @@ def chain_long():
     move_to_end(chains, 1, len(chains[1]) // 4, count, 2)
 
 
-faults = [bank_turned, station_pushed, pin_moved, port_unbuffered, chain_end_channel, chain_long]
+def lockup_bypassed():
+    """The lockup latch taken out and the flop after it fed from the latch's input."""
+    latches = [inst for inst in block.getInsts() if re.match(r"sg13g2_dl[hl]", inst.getMaster().getName())]
+    if len(latches) != 1:
+        raise ValueError(f"{len(latches)} latches, not one lockup latch")
+    latch = latches[0]
+    data = latch.findITerm("D").getNet()
+    loads = [iterm for iterm in latch.findITerm("Q").getNet().getITerms() if iterm.getMTerm().getName() == "SCD"]
+    if len(loads) != 1:
+        raise ValueError(f"{len(loads)} scan inputs after {latch.getName()}")
+    print(f"{latch.getName()} taken out, {loads[0].getInst().getName()} takes {data.getName()}")
+    loads[0].disconnect()
+    loads[0].connect(data)
+    odb.dbInst_destroy(latch)
+
+
+faults = [bank_turned, station_pushed, pin_moved, port_unbuffered, chain_end_channel, chain_long, lockup_bypassed]
 for fault in faults:
     if len(sys.argv) < 4 or fault.__name__ == sys.argv[3]:
         fault()

@@ -57,7 +57,7 @@ python3 tests/damage_checks.py lockup_wrong_clock $NETLIST $OUT/lockup_wrong_clo
 $PYTHON_EXE tests/damage_checks.py withdrawn_gds $GDS $OUT/withdrawn.gds
 $PYTHON_EXE tests/damage_checks.py strap_beyond $GDS $OUT/strap_beyond.gds
 openroad -python -no_splash tests/damage_checks.py sram_clock $ODB $OUT/sram_clock.odb 2>&1 | grep -v '^\[WARNING ORD-0039\]'
-for fault in port_unbuffered chain_end_channel chain_long; do
+for fault in port_unbuffered chain_end_channel chain_long lockup_bypassed; do
   openroad -python -no_splash tests/damage_floorplan.py $PLACED $OUT/$fault.odb $fault 2>&1 | grep -v '^\[WARNING ORD-0039\]'
 done
 head -c 4096 /dev/urandom > $OUT/unreadable.gds
@@ -84,6 +84,8 @@ passes floorplan $CHECK_FLOORPLAN $PLACED
 fails floorplan_port_unbuffered "FAIL  port buffers .*, 1 without, such as " $CHECK_FLOORPLAN $OUT/port_unbuffered.odb
 fails floorplan_chain_end_channel "FAIL  scan chain ends .* in a channel" $CHECK_FLOORPLAN $OUT/chain_end_channel.odb
 fails floorplan_chain_long "FAIL  scan chain lengths .*such as chain 2 of 45[0-9]" $CHECK_FLOORPLAN $OUT/chain_long.odb
+fails floorplan_lockup_bypassed "FAIL  chain 0 .*0 lockup latches where the clock changes from axi_aclk to clk" \
+  $CHECK_FLOORPLAN $OUT/lockup_bypassed.odb
 
 # four-state reset
 passes reset_x python3 scripts/reset_x.py $NETLIST --out $OUT/reset_x
