@@ -614,8 +614,10 @@ Test
 
 Full scan uses 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 0
 holds the 108 registers on ``axi_aclk`` next to ``scan_in[0]``, followed by
-239 on ``clk``, and every other chain is on ``clk`` alone. In functional mode ``scan_en`` and ``test_mode`` must
-be held at 0. In shift mode both are 1 and both clock ports carry the shift
+239 on ``clk``, and every other chain is on ``clk`` alone. Chain 0 changes
+clock once, through the lockup latch ``scan_lockup_0``, so every chain shifts
+one bit per shift clock cycle and has as many cycles as flip-flops. In
+functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift mode both are 1 and both clock ports carry the shift
 clock. ``test_mode`` at 1 routes both reset ports past their synchronizers,
 so the tester controls the resets directly, and ``scan_en`` at 1 opens every
 clock gate.
@@ -635,6 +637,74 @@ clock gate.
    * - 15
      - ``clk``
      - 346
+
+Scan shift clocks
+~~~~~~~~~~~~~~~~~
+
+The tester's shift clock of 20 MHz (50 ns) must reach both clock ports, but
+the two ports need not be in phase. The clock changes from ``axi_aclk`` to
+``clk`` at one place in shift, after the last ``axi_aclk`` register of chain
+0. The lockup latch there (sg13g2_dllrq_1, gated by that register's
+``axi_aclk`` net) is open while ``axi_aclk`` is low. A bit launched at a
+rising edge of ``axi_aclk`` therefore leaves the latch only at the following
+falling edge, and the first ``clk`` register takes it at the next rising edge
+of ``clk``. This gives the ``clk`` port about half a period of freedom on
+either side of ``axi_aclk``:
+
+- ``clk`` early: the latch output, launched at the falling edge of
+  ``axi_aclk``, must meet the setup of the ``clk`` register before its early
+  edge. The limit is the low time of ``axi_aclk`` less the latch delay, the
+  register's setup time, the setup uncertainty of 0.26 ns and the clock tree
+  difference.
+- ``clk`` late: the new bit must not leave the latch before the late ``clk``
+  edge has taken the old one. The limit is the high time of ``axi_aclk``
+  plus the latch delay, less the register's hold time, the hold uncertainty
+  of 50 ps and the clock tree difference.
+
+The tolerance in the table is the slack of that crossing at equal port
+arrivals. The latch path was timed on the placed design with ideal clocks,
+both ports defined as clocks of their own, and the clock tree delays to the
+latch's ``axi_aclk`` register and to the ``clk`` register after it were
+added from the clock tree of the baseline build of 1c36753 (global route
+database, placement parasitics, with the 5% derates).
+
+.. list-table:: Skew between the clock ports that shift tolerates (placement of a6fe71f, clock tree of the baseline build of 1c36753)
+   :header-rows: 1
+
+   * - ``clk`` port against ``axi_aclk`` port
+     - Limiting check
+     - Slow corner
+     - Fast corner
+   * - ``clk`` early
+     - setup, ``scan_lockup_0`` to ``u_regs.counter[25]``
+     - 23.70 ns (24.01 ideal, tree −0.31)
+     - 24.37 ns (24.44 ideal, tree −0.07)
+   * - ``clk`` late
+     - hold, ``scan_lockup_0`` to ``u_regs.counter[25]``
+     - 25.27 ns (25.47 ideal, tree −0.20)
+     - 25.01 ns (25.16 ideal, tree −0.16)
+   * - ``clk`` late, without the latch (baseline build of 1c36753)
+     - hold, ``u_regs.u_engine.access_wdata[31]`` to ``u_regs.counter[25]``
+     - 0.49 ns
+     - 0.09 ns
+
+The chip must deliver the shift clock to the two ports within 20 ns of each
+other, with a duty cycle of 50%. Each limit follows one phase of
+``axi_aclk`` one for one: the ``clk`` early limit its low time and the
+``clk`` late limit its high time. The 20 ns leave more than 3.7 ns for the
+final clock trees, whose delays the ECO rounds still change, and for the
+tester's edges. The scan flush check shifts every chain with the ``clk``
+port 20 ns early and 20 ns late as well as in phase.
+
+Other paths cross between the two trees in shift, and none of them limits
+the skew. The functional data inputs of 237 scan registers take data from
+the other clock (190 ``clk`` registers and 47 ``axi_aclk`` registers), but
+``scan_en`` selects the scan input of every register during shift. Of the
+two mask SRAMs, 137 inputs each come from ``axi_aclk`` registers of the AXI
+engine, so the SRAMs may be written with shifting data. Their
+contents are undefined after shift at any skew, and a test must not rely on
+them. These paths are timed in ``func``, where the clocks keep their fixed
+phase.
 
 Power
 -----
