@@ -691,7 +691,7 @@ database, placement parasitics, with the 5% derates).
 The chip must deliver the shift clock to the two ports within 20 ns of each
 other, with a duty cycle of 50%. Each limit follows one phase of
 ``axi_aclk`` one for one: the ``clk`` early limit its low time and the
-``clk`` late limit its high time. The 20 ns leave more than 3.7 ns for the
+``clk`` late limit its high time. The 20 ns leave at least 3.7 ns for the
 final clock trees, whose delays the ECO rounds still change, and for the
 tester's edges. The scan flush check shifts every chain with the ``clk``
 port 20 ns early and 20 ns late as well as in phase.

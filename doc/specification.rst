@@ -256,6 +256,17 @@ the finder, matcher and track builder, with the test enable driven by
 ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` routes the reset ports
 past the synchronizers.
 
+Full scan uses 16 chains of 346 or 347 registers, stitched by location after
+placement. The 108 ``axi_aclk`` registers are too few for a chain of their
+own within 10% of the mean length, so chain 0 starts with them and continues
+on ``clk``. Chain 0 therefore changes clock once, from ``axi_aclk`` to
+``clk``, through a lockup latch (``scan_lockup_0``, sg13g2_dllrq_1) that is
+open while ``axi_aclk`` is low. Every other chain is on ``clk`` alone. The
+latch holds the bit of the last ``axi_aclk`` register through the high phase
+of ``axi_aclk``, so shift tolerates nearly half a period of skew between the
+two clock ports in either direction. The integration notes give the
+tolerance.
+
 Clock trees
 ~~~~~~~~~~~
 
