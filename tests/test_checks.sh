@@ -52,10 +52,12 @@ python3 tests/damage_checks.py reset_less $NETLIST $OUT/reset_less.v
 python3 tests/damage_checks.py withdrawn_netlist $NETLIST $OUT/withdrawn.v
 python3 tests/damage_checks.py chain_end_channel $NETLIST $OUT/chain_end_channel.v $CHANNEL_CELLS
 python3 tests/damage_checks.py chain_long $NETLIST $OUT/chain_long.v
+python3 tests/damage_checks.py lockup_bypassed $NETLIST $OUT/lockup_bypassed.v
+python3 tests/damage_checks.py lockup_wrong_clock $NETLIST $OUT/lockup_wrong_clock.v
 $PYTHON_EXE tests/damage_checks.py withdrawn_gds $GDS $OUT/withdrawn.gds
 $PYTHON_EXE tests/damage_checks.py strap_beyond $GDS $OUT/strap_beyond.gds
 openroad -python -no_splash tests/damage_checks.py sram_clock $ODB $OUT/sram_clock.odb 2>&1 | grep -v '^\[WARNING ORD-0039\]'
-for fault in corner_moved port_unbuffered chain_end_channel chain_long; do
+for fault in corner_moved port_unbuffered chain_end_channel chain_long lockup_bypassed; do
   openroad -python -no_splash tests/damage_floorplan.py $PLACED $OUT/$fault.odb $fault 2>&1 | grep -v '^\[WARNING ORD-0039\]'
 done
 head -c 4096 /dev/urandom > $OUT/unreadable.gds
@@ -68,6 +70,10 @@ fails scan_flush_enable "chains lose or corrupt" $FLUSH $OUT/scan_enable.v --out
 fails scan_flush_end_channel "FAIL chain .* ends on .*, in a memory channel" \
   $FLUSH $OUT/chain_end_channel.v --out $OUT/scan_flush_end_channel
 fails scan_flush_long "FAIL chain 2 holds [0-9]* flops, +30 % off the mean" $FLUSH $OUT/chain_long.v --out $OUT/scan_flush_long
+fails scan_flush_lockup_bypassed "FAIL chain 0 changes from axi_aclk to clk after .* without a lockup latch" \
+  $FLUSH $OUT/lockup_bypassed.v --out $OUT/scan_flush_lockup_bypassed
+fails scan_flush_lockup_wrong_clock "FAIL chain 0 .* through the latch .*, open while clk is low, not while axi_aclk is low" \
+  $FLUSH $OUT/lockup_wrong_clock.v --out $OUT/scan_flush_lockup_wrong_clock
 fails scan_flush_missing "cannot read" $FLUSH $OUT/missing.v --out $OUT/scan_flush_missing
 fails scan_flush_no_channel_list "cannot read" \
   python3 scripts/scan_flush.py $NETLIST --channel-cells $OUT/missing.txt --out $OUT/scan_flush_no_channel_list
@@ -79,6 +85,8 @@ fails floorplan_corner_moved "FAIL  outline of the placed design .* drawn in pla
 fails floorplan_port_unbuffered "FAIL  port buffers .*, 1 without, such as " $CHECK_FLOORPLAN $OUT/port_unbuffered.odb
 fails floorplan_chain_end_channel "FAIL  scan chain ends .* in a channel" $CHECK_FLOORPLAN $OUT/chain_end_channel.odb
 fails floorplan_chain_long "FAIL  scan chain lengths .*such as chain 2 of 45[0-9]" $CHECK_FLOORPLAN $OUT/chain_long.odb
+fails floorplan_lockup_bypassed "FAIL  chain 0 .*0 lockup latches where the clock changes from axi_aclk to clk" \
+  $CHECK_FLOORPLAN $OUT/lockup_bypassed.odb
 
 # four-state reset
 passes reset_x python3 scripts/reset_x.py $NETLIST --out $OUT/reset_x
