@@ -7,11 +7,22 @@ create_clock -name axi_aclk -period 17.02 -waveform {0 8.51} [get_ports axi_aclk
 
 source [file join [file dirname [info script]] murre_tfp.common.sdc]
 
+# clk against axi_aclk
+# The two ports may receive their edges up to 0.15 ns apart, the chip's budget
+# for its divider and clock branches. An inter-clock uncertainty replaces the
+# per-clock figure, so each carries the clocks' own 0.26 and 0.05 ns as well.
+set port_skew 0.15
+foreach {from to} {clk axi_aclk axi_aclk clk} {
+  set_clock_uncertainty -setup [expr {0.26 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # test controls
 # Sign-off holds scan_en and test_mode at 0, the functional setting. The flow
 # sets test_controls_free to 1 to leave both free, so that shift paths and the
 # reset bypass get their timing and hold repair there.
-if {!([info exists ::test_controls_free] && $::test_controls_free)} {
+set test_controls_free [expr {[info exists ::test_controls_free] && $::test_controls_free}]
+if {!$test_controls_free} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
@@ -36,13 +47,26 @@ set status_outputs [get_ports {busy frame_lost}]
 set_output_delay {*}$outside -max 4.6 $status_outputs
 set_output_delay {*}$outside -min 0.0 $status_outputs
 
-# test ports at a fifth of the clk period, the share that the tester has in shift
+# scan data at a fifth of the clk period, the share that the tester has in shift
 set test_budget [expr {0.2 * 8.51}]
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -max $test_budget $test_inputs
-set_input_delay {*}$outside -min 0.0 $test_inputs
+set_input_delay {*}$outside -max $test_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $test_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# scan_en and test_mode
+# Free in the flow, both get the window that shift gives them, 10 ns after a
+# 50 ns shift clock edge. Against the next clk edge that is an input delay of
+# 10 - 50 + 8.51 ns, which leaves 40 ns to a register on clk, and to one on
+# axi_aclk, whose next edge after a clk edge is also 8.51 ns away. Hold is
+# checked on the launching edge, as in shift.
+set test_controls [get_ports {scan_en test_mode}]
+if {$test_controls_free} {
+  set_input_delay {*}$outside -max [expr {10.0 - 50.0 + 8.51}] $test_controls
+} else {
+  set_input_delay {*}$outside -max $test_budget $test_controls
+}
+set_input_delay {*}$outside -min 0.0 $test_controls
 
 # axi4-lite
 set outside [at_mean_arrival axi_aclk]

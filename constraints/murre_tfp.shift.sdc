@@ -4,10 +4,10 @@ create_clock -name shift_clk -period 50.0 [get_ports {clk axi_aclk}]
 
 source [file join [file dirname [info script]] murre_tfp.common.sdc]
 
-# test controls
-# scan_en selects the scan data of every flop and opens every clock gate, and
-# test_mode routes both reset ports past their synchronizers, as in shift
-set_case_analysis 1 [get_ports scan_en]
+# test mode
+# test_mode routes both reset ports past their synchronizers and stays at 1
+# through a whole test. scan_en is left free and timed as a port below, since
+# the tester switches it between shift and capture.
 set_case_analysis 1 [get_ports test_mode]
 
 # every port, tester timing
@@ -21,7 +21,7 @@ set inputs [get_ports {
   s_axi_bready
   s_axi_araddr* s_axi_arvalid
   s_axi_rready
-  scan_in*
+  scan_en scan_in*
 }]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 10.0 $inputs

@@ -222,9 +222,10 @@ read_spef -corner slow $flow/eco_slow.spef
 read_spef -corner fast $flow/eco_fast.spef
 
 # setup in the functional mode as sign-off times it, hold with the test controls free
-# Free, scan_en reaches every scan enable pin against the 8.51 ns clock and a port budget, though
-# sign-off holds it at 0 in func and times it against the 50 ns shift clock in shift; run R15 lost
-# its second ECO round to 807 such endpoints. Case analysis sets the mode, it cuts no path.
+# Sign-off's func holds scan_en and test_mode at 0, and its shift times scan_en with the tester's
+# 40 ns to the next shift edge, which the flow's constraints give both controls against clk. Run
+# R15, with a fifth of the clk period for them, lost its second ECO round to 807 scan enable
+# endpoints. Case analysis sets the mode, it cuts no path.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set out [open $flow/reports/${output}_before.txt w]
 foreach corner {slow fast} {

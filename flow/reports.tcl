@@ -25,6 +25,31 @@ proc write_header {path title lines} {
   close $channel
 }
 
+# worst slack of a selection of paths, as one report line
+# A selection that no timed path matches says so, so that a missing path never reads as a slack.
+proc worst_path {mode corner label check min_max selection} {
+  set line [format "%-6s %-5s %-14s %-6s" $mode $corner $label $check]
+  foreach {option objects} $selection {
+    if {[llength $objects] == 0} {
+      return "$line not computed: $option selects nothing"
+    }
+  }
+  set worst ""
+  foreach path_end [find_timing_paths {*}$selection -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
+    if {[$path_end is_unconstrained]} {
+      continue
+    }
+    if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+      set worst $path_end
+    }
+  }
+  if {$worst eq ""} {
+    return "$line not computed: no timed path"
+  }
+  return [format "%s slack %8.3f ns  from %s  to %s" $line [expr {[$worst slack] * 1e9}] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
+
 # corner views, database and the corner's own parasitics
 if {$report eq "ir"} {
   set mode func
@@ -111,6 +136,48 @@ if {$report ne "ir"} {
   }
   puts $channel ""
   close $channel
+
+  # scan_en in shift, the crossings between clk and axi_aclk in func
+  set lines {}
+  if {$mode eq "shift"} {
+    foreach {check min_max} {setup max hold min} {
+      lappend lines [worst_path $mode $corner scan_en $check $min_max [list -from [get_ports scan_en]]]
+    }
+  } else {
+    foreach {from to} {clk axi_aclk axi_aclk clk} {
+      set selection [list -from [all_registers -clock $from] -to [all_registers -clock $to]]
+      foreach {check min_max} {setup max hold min} {
+        lappend lines [worst_path $mode $corner $from>$to $check $min_max $selection]
+      }
+    }
+  }
+
+  # hold into and out of the SRAMs at the fast corner, whose view stands in for -40 C
+  if {$corner eq "fast"} {
+    set memory_inputs {}
+    set memory_clocks {}
+    foreach memory $memories {
+      foreach pin [get_pins -of_objects [sta::find_instance $memory]] {
+        if {[regexp {/A_(ADDR|DIN|BM|WEN|REN|MEN)(\[\d+\])?$} [get_full_name $pin]]} {
+          lappend memory_inputs $pin
+        }
+      }
+      lappend memory_clocks [sta::find_pin $memory/A_CLK]
+    }
+    lappend lines [worst_path $mode $corner into_sram hold min [list -to $memory_inputs]]
+    lappend lines [worst_path $mode $corner from_sram hold min [list -from $memory_clocks]]
+  }
+
+  set summary [open $out/$report.summary a]
+  set channel [open $path a]
+  puts $channel "Worst paths by selection\n"
+  foreach line $lines {
+    puts $summary $line
+    puts $channel $line
+  }
+  puts $channel ""
+  close $channel
+  close $summary
 
   # the five worst paths of each check, each to its own endpoint
   foreach {check min_max} {setup max hold min} {
