@@ -57,10 +57,57 @@ the pair as related clocks, so the crossings check treats the request,
 response and ``core_ready`` registers between the two as timed paths.
 
 Every clock has a setup uncertainty of 0.26 ns and a hold uncertainty of
-0.05 ns. Cell and net delays are derated by 5% in both directions (0.95 early,
+0.05 ns. Paths between ``clk`` and ``axi_aclk`` carry more, for the arrival
+difference of the two ports (below). Cell and net delays are derated by 5% in both directions (0.95 early,
 1.05 late). The SRAM macros have Liberty views at all three corners, so they
 need no extra derate. Clocks are ideal until the tree is built and propagated
 afterwards.
+
+Arrival difference of the clock ports
+-------------------------------------
+
+The chip makes ``axi_aclk`` from ``clk`` with a divide-by-two flop, so the
+edges of the two clocks can reach the block's ports apart. The chip must
+deliver each rising edge of ``axi_aclk`` within 0.15 ns of the coinciding
+rising edge of ``clk``, early or late, at every corner. The figure is made
+up of two parts.
+
+- The divider's clock-to-output delay is 0.13 ns at the fast corner,
+  0.20 ns at the typical and 0.31 ns at the slow one (``sg13g2_dfrbp_1``
+  driving an ``sg13g2_buf_4``). The chip hides it behind an equal delay of
+  standard cells in the ``clk`` branch. Cell delays change by the same
+  factor between corners within about 3%, so a delay that matches at the
+  typical corner stays within 0.01 ns at the others.
+- The two branches from the divider to the ports are built alike, and each
+  may be up to 1.4 ns long. On-chip variation of 5%, early on one branch and
+  late on the other, parts them by up to 0.14 ns.
+
+The block times this as clock uncertainty between the two clocks, in both
+directions. OpenSTA replaces a clock's own uncertainty with the inter-clock
+figure on those paths, so the figure is the sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Paths
+     - Setup, ns
+     - Hold, ns
+   * - within ``clk`` or within ``axi_aclk``
+     - 0.26
+     - 0.05
+   * - ``clk`` to ``axi_aclk`` and ``axi_aclk`` to ``clk``
+     - 0.26 + 0.15 = 0.41
+     - 0.05 + 0.15 = 0.20
+
+The crossings have setup slack to spare. On the baseline build of 1c36753,
+after clock tree synthesis and with placement estimates of the wires, the
+worst crossing had 1.365 ns of setup slack at the slow corner with the
+0.15 ns included, on ``axi_aclk`` to ``clk``. The same budget takes the
+worst crossing hold at the fast corner from +0.065 to −0.085 ns, and the
+flow's hold repair, which reads the same constraints, closes it with delay
+cells. A budget that the chip can still meet was chosen over a larger one,
+since each extra 0.1 ns costs delay cells on every short crossing.
 
 Port budgets
 ------------
@@ -93,10 +140,14 @@ alike, and every minimum delay is 0.
      - ``s_axi_*``
      - ``axi_aclk``
      - 7.7
-   * - Test
-     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
+   * - Scan data
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
      - 1.702
+   * - Test controls
+     - ``scan_en``, ``test_mode``
+     - ``clk``
+     - held at 0 (1.702 written)
    * - Resets
      - ``rst_n``, ``axi_aresetn``
      - ``clk``, ``axi_aclk``
@@ -111,7 +162,7 @@ alike, and every minimum delay is 0.
      - Clock
      - Budget (ns)
    * - Every port
-     - all inputs but the clocks and test controls, all outputs
+     - all inputs but the clocks and ``test_mode``, all outputs
      - ``shift_clk``
      - 10.0
 
@@ -126,6 +177,11 @@ captures at the same insertion delay as the block's own registers, so the
 budget does not grow or shrink with the tree. A registered input of the hit
 interface thus has 8.51 − 3.0 − 0.26 = 5.25 ns from the port to its register,
 and an AXI input 17.02 − 7.7 − 0.26 = 9.06 ns.
+
+In ``shift`` the tester switches ``scan_en`` between shift and capture, so
+it is timed like any other input, from its port to the scan enables of 5,551
+flops and the test enables of the clock gates. It has 50 − 10 − 0.26 =
+39.74 ns for setup, and its hold is checked against the launching edge.
 
 Scan data ports are timed in ``func`` as well, because the scan data pins of
 the flops keep their setup and hold checks while ``scan_en`` is 0. They take a
@@ -146,10 +202,9 @@ Exceptions
    * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
      - func
      - functional setting of the test controls
-   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+   * - ``set_case_analysis 1`` on ``test_mode``
      - shift
-     - every flop takes its scan data, every clock gate is open, and both
-       reset ports pass their synchronizers
+     - both reset ports pass their synchronizers for the whole test
    * - ``set_max_delay 8.51 -ignore_clock_latency -from`` ``rst_n``,
        ``axi_aresetn``
      - func
@@ -182,10 +237,29 @@ clocks are propagated and the port budgets move to the mean arrival before
 timing repair.
 
 The flow sets ``::test_controls_free`` to 1 before it reads the file. The
-case analysis of ``func`` is then left out, ``scan_en`` and ``test_mode`` are
-timed as inputs, and the shift paths between scan flops and the reset bypass
-get setup and hold repair at the ``clk`` period. Sign-off holds them at 0 in
-``func`` and at 1 in ``shift``.
+case analysis of ``func`` is then left out, and the shift paths between scan
+flops and the reset bypass get setup and hold repair at the ``clk`` period.
+``scan_en`` and ``test_mode`` are then timed as inputs with the window that
+``shift`` gives them, 10 ns after a shift clock edge and 50 ns to the next.
+Against ``clk`` that is a maximum input delay of 10 − 50 + 8.51 = −31.49 ns
+and a minimum of 0. A path to a ``clk`` register then has 40 ns less the
+setup uncertainty, and one to an ``axi_aclk`` register the same, because the
+next ``axi_aclk`` edge after a ``clk`` edge is also 8.51 ns away. Hold is
+checked on the launching edge, as in ``shift``. Two differences remain, and
+both make the flow stricter than sign-off: paths to ``axi_aclk`` registers
+carry the inter-clock uncertainty of 0.41 and 0.20 ns, and the reference is
+the mean arrival of ``clk`` rather than of the shift clock at all
+registers, which lies within 0.01 ns of it. ``test_mode`` gets the same
+window, since the tester sets it before a test and holds it throughout.
+Sign-off holds both at 0 in ``func``, times ``scan_en`` in ``shift`` and
+holds ``test_mode`` at 1 there.
+
+On the baseline build of 1c36753, after clock tree synthesis and with
+placement estimates of the wires, the flow's view and sign-off's ``shift``
+agree on ``scan_en`` within 1 ps. The worst setup slack is 33.449 ns in
+the flow and 33.450 ns in ``shift`` at the slow corner, both to the test
+enable of the clock gate ``u_builder.g_track[2].u_exit_gate``, and the worst
+hold slack is 1.210 and 1.209 ns at slow and 0.466 ns in both at fast.
 
 The scan ports exist in the RTL from the first synthesis, with ``scan_out``
 tied low, so both SDC files can name them before the chains are stitched.

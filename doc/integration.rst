@@ -94,8 +94,10 @@ from the mean arrival of the clock at the block's registers (Clocks below),
 for an input from the launching edge and for an output up to the capturing
 edge. Every minimum delay is 0. The block was timed with ``sg13g2_buf_4``
 driving every input and 20 fF on every output. In shift mode every port
-except the clocks and test controls has a budget of 10.0 ns against the
-20 MHz shift clock. The constraints of both modes are in :doc:`constraints`.
+except the clocks and ``test_mode`` has a budget of 10.0 ns against the
+20 MHz shift clock, ``scan_en`` included. The budgets of ``scan_en`` and
+``test_mode`` in the table below are written in the functional constraints,
+which hold both at 0. The constraints of both modes are in :doc:`constraints`.
 
 The antenna columns give what the abstract would carry as ANTENNAGATEAREA
 and ANTENNADIFFAREA. The gate area is the gate oxide inside the block that
@@ -417,9 +419,11 @@ Clocks
 ------
 
 ``clk`` is the 117.5 MHz word clock of the link receiver. ``axi_aclk`` is
-``clk`` divided by two outside the block, and its rising edges must reach
-the block's port together with every second rising edge of ``clk``. Both
-trees inside the block start at their port. The chip balances its own tree
+``clk`` divided by two outside the block, and each of its rising edges must
+reach the block's port within 0.15 ns of the coinciding rising edge of
+``clk``, early or late, at every corner. :doc:`constraints` derives the
+figure from the divider's clock-to-output delay and the mismatch of the
+chip's two clock branches. Both trees inside the block start at their port. The chip balances its own tree
 by treating each clock port as one sink with the insertion delay below.
 That delay is the mean arrival of the clock at the block's registers,
 measured from the port with the constraints' ``sg13g2_buf_4`` driving it,
@@ -514,12 +518,60 @@ In shift mode the tester drives one 20 MHz clock into both clock ports, and
 its mean arrival at the registers is the same as that of ``clk`` in func
 mode (2.656 ns at the slow corner in run R24).
 
+The block times the 0.15 ns in func mode as clock uncertainty between the
+two clocks, added to each clock's own, so a crossing has 0.41 ns of setup
+and 0.20 ns of hold uncertainty. The worst crossing paths are below. The
+figures were measured on the baseline build of 1c36753 after clock tree
+synthesis, with placement estimates of the wires and the 0.15 ns included,
+and before the flow's repair had seen the budget. The closing run will
+replace them. Hold at the fast corner misses by 0.085 ns there, on
+``axi_aclk`` to ``clk``, and the flow's hold repair closes such paths.
+
+.. list-table:: Worst crossing slack, func mode (baseline build of 1c36753, after clock tree synthesis, estimate)
+   :header-rows: 1
+
+   * - Direction
+     - Corner
+     - Setup, ns
+     - Hold, ns
+   * - ``clk`` to ``axi_aclk``
+     - slow
+     - +5.408
+     - +0.347
+   * - ``clk`` to ``axi_aclk``
+     - typ
+     - +6.378
+     - +0.176
+   * - ``clk`` to ``axi_aclk``
+     - fast (estimate)
+     - +6.950
+     - +0.055
+   * - ``axi_aclk`` to ``clk``
+     - slow
+     - +1.365
+     - +0.258
+   * - ``axi_aclk`` to ``clk``
+     - typ
+     - +3.950
+     - +0.035
+   * - ``axi_aclk`` to ``clk``
+     - fast (estimate)
+     - +5.423
+     - −0.085
+
+The worst setup paths are ``u_regs.access_done`` to
+``u_regs.u_engine.s_axi_rdata[10]`` and ``u_regs.u_engine.access_write`` to
+``u_regs.access_rdata[2]``. The worst hold paths are
+``u_regs.access_rdata[15]`` to ``u_regs.u_engine.s_axi_rdata[15]`` and
+``u_regs.u_engine.access_wdata[8]`` to ``u_regs.cfg_stereo_offset[8]``.
+
 Timing
 ------
 
 The block is timed one corner at a time with its own extracted parasitics,
 5% derates on cells and nets, a setup uncertainty of 0.26 ns and a hold
-uncertainty of 0.05 ns. The fast corner uses the SRAMs' timing
+uncertainty of 0.05 ns, and 0.41 and 0.20 ns between ``clk`` and
+``axi_aclk``. The fast corner uses the SRAMs' timing
 characterized at −55 °C in place of −40 °C, so its figures are estimates.
 
 .. list-table:: Worst slack by mode and corner (run R24, ``make reports``)
@@ -574,6 +626,56 @@ fast corner, from the flow's own fast SPEF, setup reads +2.860 against
 +2.807 ns there and hold +0.030 against +0.027 ns. The timing models of the views hold
 the block's own delays and clock tree, each written with only its own
 corner loaded.
+
+In shift mode ``scan_en`` is timed from its port to the scan enables of
+the flops and the test enables of the clock gates, with the tester's 10 ns
+of the 50 ns cycle. Its worst slacks below were measured on the baseline
+build of 1c36753 after clock tree synthesis, with placement estimates of
+the wires, and the closing run will replace them. Timing ``scan_en`` left
+every other path of the mode as it was there, at 35.589 ns of setup and
+0.013 ns (slow) and 0.049 ns (fast) of hold.
+
+.. list-table:: Worst ``scan_en`` slack, shift mode (baseline build of 1c36753, after clock tree synthesis, estimate)
+   :header-rows: 1
+
+   * - Corner
+     - Setup, ns
+     - Hold, ns
+   * - slow
+     - +33.450
+     - +1.209
+   * - typ
+     - +35.593
+     - +0.751
+   * - fast (estimate)
+     - +36.864
+     - +0.466
+
+The SRAMs' fast view is characterized at −55 °C, so hold at the fast corner
+is given separately for paths into the memories (address, data, write,
+read and enable pins) and out of them (from the clock pin, through the read
+data). Both modes give the same figures.
+
+.. list-table:: Worst hold at the SRAMs, fast corner (baseline build of 1c36753, after clock tree synthesis, estimate)
+   :header-rows: 1
+
+   * - Paths
+     - Hold slack, ns
+     - Start point
+     - End point
+   * - into an SRAM
+     - +0.051
+     - ``u_store.write_data[121]``
+     - ``u_store.u_bank_0_1.u_macro/A_DIN[57]``
+   * - out of an SRAM
+     - +1.305
+     - ``u_store.u_bank_2_1.u_macro/A_DOUT[22]``
+     - ``u_store.read_data[342]``
+
+``make reports`` writes these lines into the summary of each mode and corner:
+the crossings in every func session, ``scan_en`` in every shift session and
+the SRAM hold paths in both fast sessions. A line that has no timed path to
+report says ``not computed``.
 
 Resets
 ------
