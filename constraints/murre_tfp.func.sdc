@@ -8,13 +8,12 @@ create_clock -name axi_aclk -period 17.02 -waveform {0 8.51} [get_ports axi_aclk
 source [file join [file dirname [info script]] murre_tfp.common.sdc]
 
 # clk against axi_aclk
-# The two ports may receive their edges up to 0.15 ns apart, the chip's budget
-# for its divider and clock branches. An inter-clock uncertainty replaces the
-# per-clock figure, so each carries the clocks' own 0.26 and 0.05 ns as well.
-set port_skew 0.15
+# The chip may deliver the edges of the two clocks up to 0.15 ns apart at the
+# ports, early or late. An inter-clock uncertainty replaces each clock's own,
+# so it is 0.26 + 0.15 ns for setup and 0.05 + 0.15 ns for hold.
 foreach {from to} {clk axi_aclk axi_aclk clk} {
-  set_clock_uncertainty -setup [expr {0.26 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
-  set_clock_uncertainty -hold [expr {0.05 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -setup 0.41 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold 0.20 -from [get_clocks $from] -to [get_clocks $to]
 }
 
 # test controls
@@ -55,8 +54,9 @@ set_output_delay {*}$outside -max $test_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # scan_en and test_mode
-# Free in the flow, both get the window that shift gives them, 10 ns after a
-# 50 ns shift clock edge. Against the next clk edge that is an input delay of
+# Sign-off holds both at 0 here, so their budget is never timed. Free in the
+# flow, both get the window that shift gives them, 10 ns after a 50 ns shift
+# clock edge. Against the next clk edge that is an input delay of
 # 10 - 50 + 8.51 ns, which leaves 40 ns to a register on clk, and to one on
 # axi_aclk, whose next edge after a clk edge is also 8.51 ns away. Hold is
 # checked on the launching edge, as in shift.
