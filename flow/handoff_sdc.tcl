@@ -1,36 +1,43 @@
-# mean arrival of a clock at its registers, midway between the early and late arrival at each
-# The memories are clocked early on purpose and are no sinks of the register tree, so they are
-# left out, as sign-off leaves them out.
-proc mean_register_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins -rise_clock $clock] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      continue
+# reference register of each clock, with its early and late clock arrival
+# The sign-off SDC library picks the register nearest the mean clock arrival and passes it to
+# the port delays as -reference_pin. The timer then counts a -max delay from that register's late
+# arrival and a -min delay from its early one, which lie 5% of the insertion delay either side of
+# the mean under the derates. The hand-off delays are counted from the same two arrivals.
+proc reference_arrivals {} {
+  if {[info commands at_mean_arrival] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set references {}
+  foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    set words [at_mean_arrival $name]
+    set index [lsearch -exact $words -reference_pin]
+    if {$index < 0} {
+      error "clock $name has no propagated tree to count the port budgets from"
     }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    set total [expr {$total + ($early + $late) / 2.0}]
-    incr count
+    set pin [lindex $words $index+1]
+    set edge [[sta::find_clock $name] time rise]
+    dict set references $name [list \
+      [get_full_name $pin] \
+      [expr {[get_property $pin arrival_min_rise] - $edge}] \
+      [expr {[get_property $pin arrival_max_rise] - $edge}] \
+      [mean_clock_arrival $name]]
   }
-  if {$count == 0} {
-    error "clock $clock reaches no register"
-  }
-  return [expr {$total / $count}]
+  return $references
 }
 
 # the text of a mode's constraints, resolved
 # The SDC from constraints/ runs in a child interpreter in which every SDC command writes itself
 # out, with its objects and values resolved, after the comments above it. The port budgets, given
 # there against at_mean_arrival of the sign-off command's SDC library, become plain delays against
-# the clock ports: the budget plus the clock's mean arrival at the registers for an input, and the
-# budget minus it for an output. With no arrivals given, every clock's is taken as 0.
-proc resolve_constraints {path arrivals} {
+# the clock ports: an input's budget plus the reference register's arrival, an output's budget
+# minus it, late for -max and early for -min. With no references given, every arrival is 0.
+proc resolve_constraints {path references} {
   set ::handoff_text ""
   set ::handoff_last_line {}
   set child [interp create]
   interp alias $child emit {} handoff_emit
-  interp alias $child arrival {} handoff_arrival $arrivals
+  interp alias $child reference {} handoff_reference $references
   $child eval {
     set ::clock_tree_built 1
 
@@ -51,18 +58,30 @@ proc resolve_constraints {path arrivals} {
     }
 
     proc at_mean_arrival {clock} {
-      return [list -clock $clock -mean_arrival [arrival $clock]]
+      return [list -clock $clock -arrivals [lrange [reference $clock] 1 2]]
+    }
+    proc mean_clock_arrival {clock {corner ""}} {
+      return [lindex [reference $clock] 3]
     }
 
+    # a delay without -max or -min stands for both, so it is split in two
     proc port_delay {command frame words} {
-      set index [lsearch -exact $words -mean_arrival]
-      if {$index >= 0} {
-        set arrival [lindex $words $index+1]
-        set words [lreplace $words $index $index+1]
-        set sign [expr {$command eq "set_input_delay" ? 1.0 : -1.0}]
-        set index [lsearch -regexp $words {^-?[0-9.]+$}]
-        lset words $index [format %.3f [expr {[lindex $words $index] + $sign * $arrival}]]
+      set index [lsearch -exact $words -arrivals]
+      if {$index < 0} {
+        emit $frame [list $command {*}$words]
+        return
       }
+      if {"-max" ni $words && "-min" ni $words} {
+        port_delay $command $frame [list -max {*}$words]
+        port_delay $command $frame [list -min {*}$words]
+        return
+      }
+      lassign [lindex $words $index+1] early late
+      set words [lreplace $words $index $index+1]
+      set arrival [expr {"-max" in $words ? $late : $early}]
+      set sign [expr {$command eq "set_input_delay" ? 1.0 : -1.0}]
+      set value [lsearch -regexp $words {^-?[0-9.]+$}]
+      lset words $value [format %.4f [expr {[lindex $words $value] + $sign * $arrival}]]
       emit $frame [list $command {*}$words]
     }
     proc set_input_delay {args} {
@@ -72,7 +91,7 @@ proc resolve_constraints {path arrivals} {
       port_delay set_output_delay [info frame -1] $args
     }
 
-    # the sign-off library only supplies at_mean_arrival, which is resolved above
+    # the sign-off library only supplies the arrivals, which are resolved above
     rename source tcl_source
     proc source {path} {
       if {[file normalize $path] eq "/opt/signoff/sdc.tcl"} {
@@ -90,11 +109,11 @@ proc resolve_constraints {path arrivals} {
   return $::handoff_text
 }
 
-proc handoff_arrival {arrivals clock} {
-  if {[dict size $arrivals] == 0} {
-    return 0.0
+proc handoff_reference {references clock} {
+  if {[dict size $references] == 0} {
+    return {{} 0.0 0.0 0.0}
   }
-  return [dict get $arrivals $clock]
+  return [dict get $references $clock]
 }
 
 # one command, after the comment lines that stand above it in its file
@@ -125,33 +144,29 @@ proc handoff_emit {frame words} {
       append command " " [list $word]
     }
   }
-  if {[string match *-mean_arrival* $command]} {
+  if {[string match *-arrivals* $command]} {
     error "at_mean_arrival used outside a port delay: $command"
   }
   append ::handoff_text $command "\n"
 }
 
-# Writes the hand-off SDC of one mode and returns the mean arrival of each of its clocks. The
-# constraints are first read with the budgets against the bare clocks, which sets the clocks,
+# Writes the hand-off SDC of one mode and returns the reference register of each of its clocks.
+# The constraints are first read with the budgets against the bare clocks, which sets the clocks,
 # drivers and derates that the arrivals depend on.
 proc write_handoff_sdc {constraint_path sdc_path corner library} {
   uplevel #0 [resolve_constraints $constraint_path {}]
-  set arrivals {}
-  foreach clock [all_clocks] {
-    set name [get_property $clock name]
-    dict set arrivals $name [mean_register_arrival $name]
-  }
+  set references [reference_arrivals]
 
-  set summary {}
-  dict for {name arrival} $arrivals {
-    lappend summary [format "%s %.3f ns" $name $arrival]
-  }
   set out [open $sdc_path w]
   puts $out "# generated by flow/handoff_sdc.tcl from constraints/[file tail $constraint_path], $corner corner ($library)"
-  puts $out "# Port budgets are delays against the clock ports: an input's is its budget plus the mean clock"
-  puts $out "# arrival at the block's registers at this corner, an output's its budget minus it."
-  puts $out "# Mean arrivals: [join $summary {, }]."
-  puts -nonewline $out [resolve_constraints $constraint_path $arrivals]
+  puts $out "# Port budgets are delays against the clock ports, counted from the clock arrival at the register"
+  puts $out "# nearest the mean at this corner: an input's is its budget plus that arrival, an output's its budget"
+  puts $out "# minus it, with the late arrival in -max delays and the early one in -min delays."
+  dict for {name reference} $references {
+    lassign $reference pin early late mean
+    puts $out [format "# %s: mean %.3f ns, reference %s, early %.3f ns, late %.3f ns." $name $mean $pin $early $late]
+  }
+  puts -nonewline $out [resolve_constraints $constraint_path $references]
   close $out
-  return $arrivals
+  return $references
 }

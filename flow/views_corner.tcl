@@ -10,7 +10,7 @@ file mkdir $views
 
 # one corner alone, since with several loaded the fast view takes the slow clock latency
 read_liberty $kit/platform/sg13g2_stdcell_$library.lib
-foreach lib [glob $kit/sram/lib/RM_IHPSG13_1P_*_$library.lib] {
+foreach lib [lsort [glob $kit/sram/lib/RM_IHPSG13_1P_*_$library.lib]] {
   read_liberty $lib
 }
 read_db $database
@@ -37,14 +37,16 @@ read_spef $spef
 
 # hand-off constraints, each mode on its own
 # sta::clear_sta drops the parasitics with the constraints, so the SPEF is read again after it.
-set arrivals [write_handoff_sdc $constraints/murre_tfp.shift.sdc $views/murre_tfp_$corner.shift.sdc $corner $library]
+set references [write_handoff_sdc $constraints/murre_tfp.shift.sdc $views/murre_tfp_$corner.shift.sdc $corner $library]
 sta::clear_sta
 read_spef $spef
-dict for {clock arrival} [write_handoff_sdc $constraints/murre_tfp.func.sdc $views/murre_tfp_$corner.func.sdc $corner $library] {
-  dict set arrivals $clock $arrival
+dict for {clock reference} [write_handoff_sdc $constraints/murre_tfp.func.sdc $views/murre_tfp_$corner.func.sdc $corner $library] {
+  dict set references $clock $reference
 }
-dict for {clock arrival} $arrivals {
-  puts [format "views: mean arrival of %s at the registers, %s corner: %.4f ns" $clock $corner $arrival]
+dict for {clock reference} $references {
+  lassign $reference pin early late mean
+  puts [format "views: %s at the registers, %s corner: mean %.4f ns; %s early %.4f ns, late %.4f ns" \
+    $clock $corner $mean $pin $early $late]
 }
 
 # timing of the hand-off func constraints
