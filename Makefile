@@ -217,7 +217,7 @@ VIEW_CORNERS := slow typ fast
 VIEW_SDC := flow/handoff_sdc.tcl constraints/murre_tfp.func.sdc constraints/murre_tfp.shift.sdc constraints/murre_tfp.common.sdc
 
 $(STAMPS)/7_views: $(FLOW)/6_final.odb FORCE
-	@$(STAMP) $@ flow/views.tcl flow/load.tcl $(KIT)/manifest.txt $(FLOW)/6_final.odb
+	@$(STAMP) $@ flow/views.tcl flow/views_antenna.py flow/load.tcl $(KIT)/manifest.txt $(FLOW)/6_final.odb
 
 $(VIEW_CORNERS:%=$(STAMPS)/7_views_%): $(STAMPS)/7_views_%: $(FLOW)/6_final.odb FORCE
 	@$(STAMP) $@ flow/views_corner.tcl flow/load.tcl $(VIEW_SDC) $(KIT)/manifest.txt $(FLOW)/6_final.odb
@@ -226,6 +226,7 @@ views: $(VIEWS)/murre_tfp.lef $(VIEW_CORNERS:%=$(VIEWS)/murre_tfp_%.lib)
 
 $(VIEWS)/murre_tfp.lef: $(STAMPS)/7_views
 	$(call stage,$(OPENROAD) flow/views.tcl,7_views)
+	$(call stage,$(PYROAD) flow/views_antenna.py,7_views_antenna)
 
 # one corner a session, since with several loaded the fast model takes the slow clock latency
 $(VIEW_CORNERS:%=$(VIEWS)/murre_tfp_%.lib): $(VIEWS)/murre_tfp_%.lib: $(STAMPS)/7_views_%
