@@ -4,8 +4,10 @@
 Usage: scripts/check_views.py VIEWS --signoff REPORT.json [--corner slow] [--kit build/kit] [--out DIR]
 
 OpenROAD reads the abstract with the kit's LEFs, the three timing models and the netlist, which must link. The
-hand-off func SDC of each corner named, with that corner's SPEF, must then give slacks and clock arrivals within 2%
-of the clk period of the sign-off report's. Every check prints PASS or FAIL, and any FAIL exits with 1.
+abstract's antenna areas must be those that the kit's cells give on each pin's net. The hand-off func SDC of each
+corner named, with that corner's SPEF, must then give the sign-off run's worst slacks, to registers, from inputs and
+to outputs separately, and its clock arrivals, each within 10 ps. Every check prints PASS or FAIL, and any FAIL exits
+with 1.
 """
 
 import argparse
@@ -21,20 +23,14 @@ CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_LAYER = "TopMetal1"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
-TOLERANCE_SHARE = 0.02
+TOLERANCE = 0.010
+AREA_TOLERANCE = 0.0005
 SESSION_TIMEOUT = 1800
 
-# slacks compared with the sign-off report: the session's, the report's figure or else its items (the worst of them)
-SLACKS = [
-    ("setup WNS", ["setup_internal", "setup_output"], "setup_slack_func_{corner}_ns",
-     ["setup/func/{corner}", "output_setup/func/{corner}"]),
-    ("setup to registers", ["setup_internal"], None, ["setup/func/{corner}"]),
-    ("setup to outputs", ["setup_output"], None, ["output_setup/func/{corner}"]),
-    ("hold WNS", ["hold_internal", "hold_output"], "hold_slack_func_{corner}_ns",
-     ["hold/func/{corner}", "output_hold/func/{corner}"]),
-    ("hold to registers", ["hold_internal"], None, ["hold/func/{corner}"]),
-    ("hold to outputs", ["hold_output"], None, ["output_hold/func/{corner}"]),
-]
+# slack kinds: every endpoint, then by path, as sign-off sorts them; recovery, removal and gating only count in the WNS
+CHECKS = {"max": "setup", "min": "hold"}
+KINDS = {"all": "WNS", "internal": "internal", "input": "inputs", "output": "outputs"}
+OWN_KINDS = {"recovery", "removal", "clock gating setup", "clock gating hold"}
 
 SESSION_TCL = r"""
 proc fact {args} {
@@ -52,26 +48,14 @@ proc step {name script} {
   return 1
 }
 
-# worst slack at the output ports and at all other endpoints, recovery and removal aside
-proc worst_slacks {min_max} {
-  set worst {}
-  foreach kind {output internal} {
-    if {$kind eq "output"} {
-      set path_ends [find_timing_paths -path_delay $min_max -to [all_outputs] -group_path_count 1 -endpoint_path_count 1]
-    } else {
-      set path_ends [find_timing_paths -path_delay $min_max -group_path_count 1000 -endpoint_path_count 1]
-    }
-    foreach path_end $path_ends {
-      if {[$path_end check_role] in {recovery removal} || ($kind eq "internal" && [$path_end is_output_delay])} {
-        continue
-      }
-      set slack [expr {[$path_end slack] * 1e9}]
-      if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} {
-        dict set worst $kind $slack
-      }
+# worst path to every endpoint, as sign-off lists them
+proc endpoint_slacks {} {
+  foreach min_max {max min} {
+    foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 10000000 -endpoint_path_count 1] {
+      fact endpoint $min_max [$path_end check_role] [[$path_end pin] is_top_level_port] \
+        [expr {[$path_end slack] * 1e9}] [get_full_name [$path_end pin]] [get_full_name [get_property $path_end startpoint]]
     }
   }
-  return $worst
 }
 
 # mean of each register's clock arrival, midway between early and late, memories left out
@@ -98,7 +82,7 @@ step lef {
   set master [[ord::get_db] findMaster murre_tfp]
   fact master [$master getType]
   foreach mterm [$master getMTerms] {
-    fact lef_pin [$mterm getName] [$mterm getIoType] [$mterm getSigType]
+    fact lef_pin [$mterm getName] [$mterm getIoType] [$mterm getSigType] [$mterm hasDefaultAntennaModel]
   }
 }
 
@@ -122,6 +106,15 @@ step netlist {
     fact port [get_property $port name] [get_property $port direction]
   }
   fact instances [llength [get_cells *]]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      fact port_pin [$bterm getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] [$iterm getIoType]
+    }
+  }
 }
 
 step spef {
@@ -161,11 +154,7 @@ step annotation {
 }
 
 step timing {
-  foreach {min_max check} {max setup min hold} {
-    dict for {kind slack} [worst_slacks $min_max] {
-      fact slack ${check}_$kind $slack
-    }
-  }
+  endpoint_slacks
   foreach clock [all_clocks] {
     set name [get_property $clock name]
     fact arrival $name [mean_arrival $name]
@@ -215,6 +204,9 @@ def parse_lef(text):
             "direction": direction.group(1) if direction else None,
             "use": use.group(1) if use else "SIGNAL",
             "shapes": shapes,
+            "gate": re.findall(r"^\s*ANTENNAGATEAREA (\S+)(?: LAYER (\S+))? ;", pin.group(2), re.M),
+            "diffusion": re.findall(r"^\s*ANTENNADIFFAREA (\S+)(?: LAYER (\S+))? ;", pin.group(2), re.M),
+            "models": re.findall(r"^\s*ANTENNAMODEL (\S+) ;", pin.group(2), re.M),
         }
     obstructions = re.search(r"^  OBS\n(.*?)^  END$", body, re.S | re.M)
     if obstructions:
@@ -301,6 +293,57 @@ def check_lef(checks, path):
     return lef
 
 
+# largest gate and diffusion area of each pin of the kit's cells and memories
+def kit_antenna_areas(kit):
+    areas = {}
+    for path in [kit / "platform" / "sg13g2_stdcell.lef"] + sorted((kit / "sram" / "lef").glob("RM_IHPSG13_1P_*.lef")):
+        for macro in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1$", path.read_text(), re.S | re.M):
+            for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1$", macro.group(2), re.S | re.M):
+                gate = [float(value) for value in re.findall(r"ANTENNAGATEAREA (\S+)", pin.group(2))]
+                diffusion = [float(value) for value in re.findall(r"ANTENNADIFFAREA (\S+)", pin.group(2))]
+                areas[(macro.group(1), pin.group(1))] = (max(gate, default=0.0), max(diffusion, default=0.0))
+    return areas
+
+
+# every signal pin carries one gate and one diffusion area on its own layer, equal to those of the cell pins on its net
+def check_antenna(checks, lef, facts, kit):
+    signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] == "SIGNAL"}
+    malformed = []
+    for name, pin in signals.items():
+        layers = {layer for layer, _ in pin["shapes"]}
+        entries = pin["gate"] + pin["diffusion"]
+        if (len(pin["gate"]) != 1 or len(pin["diffusion"]) != 1 or pin["models"] != ["OXIDE1"]
+                or {layer for _, layer in entries} != layers):
+            malformed.append(name)
+    checks.report("lef antenna entries", bool(signals) and not malformed,
+                  f"{len(signals) - len(malformed)} of {len(signals)} signal pins with one ANTENNAGATEAREA under "
+                  f"ANTENNAMODEL OXIDE1 and one ANTENNADIFFAREA on the pin's layer"
+                  + (f"; not: {' '.join(malformed[:5])}" if malformed else ""))
+
+    unread = [name for name, (_, signal, antenna) in facts["lef_pin"].items()
+              if signal not in SUPPLIES.values() and not antenna]
+    checks.report("lef antenna as read", bool(facts["lef_pin"]) and not unread,
+                  f"OpenROAD finds an antenna model on {len(facts['lef_pin']) - len(SUPPLIES) - len(unread)} signal pins"
+                  + (f"; none on {' '.join(unread[:5])}" if unread else ""))
+
+    areas = kit_antenna_areas(kit)
+    differ = []
+    gated = driven = 0
+    for name, pin in signals.items():
+        gate = sum(areas.get((master, term), (0.0, 0.0))[0]
+                   for master, term, io in facts["port_pin"].get(name, []) if io in ("INPUT", "INOUT"))
+        diffusion = sum(areas.get((master, term), (0.0, 0.0))[1] for master, term, _ in facts["port_pin"].get(name, []))
+        gated += gate > 0
+        driven += diffusion > 0
+        given = [float(value) for value, _ in pin["gate"][:1] + pin["diffusion"][:1]]
+        if len(given) != 2 or abs(given[0] - gate) > AREA_TOLERANCE or abs(given[1] - diffusion) > AREA_TOLERANCE:
+            differ.append(f"{name} ({' and '.join(map(str, given)) or 'none'} against {gate:.4f} and {diffusion:.4f})")
+    checks.report("lef antenna areas", bool(areas) and bool(facts["port_pin"]) and not differ,
+                  f"{len(signals) - len(differ)} of {len(signals)} signal pins give the gate and diffusion areas of "
+                  f"the netlist's cell pins on their nets ({gated} nets with a gate, {driven} with a driver or diode)"
+                  + (f"; differ: {'; '.join(differ[:3])}" if differ else ""))
+
+
 def check_netlists(checks, views):
     counts = {}
     for name in ("murre_tfp.v", "murre_tfp.pg.v"):
@@ -340,6 +383,21 @@ def liberty_supplies(checks, path):
                   f"pg_pins {', '.join(sorted(found)) or 'none'}")
 
 
+# worst slack of each check and kind, with its path, from rows of endpoint, role, port flag, slack and startpoint
+def worst_paths(rows):
+    worst = {}
+    for side, role, at_port, slack, end, start in rows:
+        check = CHECKS[side]
+        kinds = ["all"]
+        if role not in OWN_KINDS:
+            kinds.append("output" if at_port == "1" else "input" if "/" not in start else "internal")
+        for kind in kinds:
+            if (check, kind) not in worst or float(slack) < worst[(check, kind)][0]:
+                worst[(check, kind)] = (float(slack), f"{start} to {end}")
+    return worst
+
+
+# the report's figures, and the worst path to every endpoint from the timing facts that its run left beside it
 def signoff_figures(checks, path, corner):
     if not path.is_file():
         checks.report("sign-off report", False, f"{path} is missing")
@@ -350,34 +408,42 @@ def signoff_figures(checks, path, corner):
         checks.report("sign-off report", False, f"{path} cannot be read: {error}")
         return None
     figures = report.get("figures", {})
-    items = {}
-    for check in report.get("checks", {}).values():
-        for item in check.get("items", []):
-            items[item.get("name")] = item.get("text", "")
     wanted = {}
     missing = []
-    for name, _, figure, names in SLACKS:
-        figure = figure.format(corner=corner) if figure else None
-        values = [items.get(item.format(corner=corner), "") for item in names]
+    for check in CHECKS.values():
+        figure = f"{check}_slack_func_{corner}_ns"
         if figure in figures:
-            wanted[name] = float(figures[figure])
-        elif all(re.match(r"-?\d", value) for value in values):
-            wanted[name] = min(float(value.split()[0]) for value in values)
+            wanted[(check, "figure")] = float(figures[figure])
         else:
-            missing.append(figure or names[0].format(corner=corner))
+            missing.append(figure)
     for key, value in figures.items():
         found = re.match(rf"clock_arrival_(\w+)_func_{corner}_ns$", key)
         if found:
             wanted[f"arrival {found.group(1)}"] = float(value)
-    if "period_clk_ns" in figures:
-        wanted["period"] = float(figures["period_clk_ns"])
-    else:
-        missing.append("period_clk_ns")
     if not any(key.startswith("arrival") for key in wanted):
         missing.append(f"clock_arrival_*_func_{corner}_ns")
     checks.report("sign-off report", not missing,
                   f"{path}, {report.get('name', '?')}, verdict {report.get('verdict', '?')}"
                   + (f"; no figure {', '.join(missing)}" if missing else ""))
+
+    folder = path.parent / "timing" / "func" / corner
+    rows = []
+    for facts in sorted(folder.glob("*.tsv")):
+        for line in facts.read_text().splitlines():
+            fields = line.split("\t")
+            if fields[0] == "slack":
+                if len(fields) != 7 or fields[1] not in CHECKS or not re.fullmatch(r"-?[\d.]+(e-?\d+)?", fields[4]):
+                    checks.report(f"sign-off endpoints {corner}", False, f"{facts}: unread line {line[:120]}")
+                    return wanted
+                rows.append(fields[1:])
+    worst = worst_paths(rows)
+    differ = [check for check in CHECKS.values() if (check, "figure") in wanted and (check, "all") in worst
+              and abs(worst[(check, "all")][0] - wanted[(check, "figure")]) > 0.0005]
+    complete = all((check, kind) in worst for check in CHECKS.values() for kind in KINDS)
+    checks.report(f"sign-off endpoints {corner}", bool(rows) and complete and not differ,
+                  f"{len(rows)} endpoint slacks in {folder}" + ("" if complete else "; not every kind of path is timed")
+                  + (f"; the worst {' and '.join(differ)} slack is not the report's" if differ else ""))
+    wanted.update(worst)
     return wanted
 
 
@@ -400,8 +466,8 @@ def run_session(checks, views, kit, corner, out):
     checks.report(f"openroad session {corner}", status == 0,
                   f"exit {status} after {time.time() - start:.0f} s, log {log}")
 
-    facts = {"steps": {}, "step_lines": {}, "lef_pin": {}, "lib_pin": {}, "port": {}, "slack": {}, "arrival": {},
-             "unannotated_pin": []}
+    facts = {"steps": {}, "step_lines": {}, "lef_pin": {}, "lib_pin": {}, "port": {}, "port_pin": {}, "endpoint": [],
+             "arrival": {}, "unannotated_pin": []}
     current = None
     for line in output.splitlines():
         if not line.startswith("FACT\t"):
@@ -419,13 +485,15 @@ def run_session(checks, views, kit, corner, out):
             facts["steps"][fields[1]] = fields[2] if len(fields) > 2 else "error"
             current = None
         elif kind == "lef_pin":
-            facts["lef_pin"][fields[1]] = (fields[2], fields[3])
+            facts["lef_pin"][fields[1]] = (fields[2], fields[3], fields[4] == "1")
         elif kind == "lib_pin":
             facts["lib_pin"].setdefault(fields[1], {})[fields[2]] = fields[3]
         elif kind == "port":
             facts["port"][fields[1]] = fields[2]
-        elif kind == "slack":
-            facts["slack"][fields[1]] = float(fields[2])
+        elif kind == "port_pin":
+            facts["port_pin"].setdefault(fields[1], []).append(tuple(fields[2:5]))
+        elif kind == "endpoint":
+            facts["endpoint"].append(fields[1:7])
         elif kind == "arrival":
             facts["arrival"][fields[1]] = float(fields[2])
         elif kind == "unannotated_pin":
@@ -446,14 +514,14 @@ def step_passed(checks, facts, step, name, detail):
 
 def compare_ports(checks, facts):
     ports = facts["port"]
-    lef_pins = {name: io for name, (io, signal) in facts["lef_pin"].items() if signal not in SUPPLIES.values()}
+    lef_pins = {name: io for name, (io, signal, _) in facts["lef_pin"].items() if signal not in SUPPLIES.values()}
     directions = {"INPUT": "input", "OUTPUT": "output", "INOUT": "bidirect"}
     differ = sorted(set(ports) ^ set(lef_pins)) + sorted(
         name for name in set(ports) & set(lef_pins) if directions.get(lef_pins[name]) != ports[name])
     checks.report("ports: netlist and lef", bool(ports) and not differ,
                   f"{len(ports)} netlist ports, {len(lef_pins)} LEF signal pins"
                   + (f"; differ: {' '.join(differ[:5])}" if differ else ""))
-    supplies = {name: signal for name, (io, signal) in facts["lef_pin"].items() if signal in SUPPLIES.values()}
+    supplies = {name: signal for name, (io, signal, _) in facts["lef_pin"].items() if signal in SUPPLIES.values()}
     checks.report("ports: lef supplies as read", supplies == SUPPLIES, f"{supplies}")
     for corner in CORNERS:
         pins = facts["lib_pin"].get(corner, {})
@@ -466,25 +534,25 @@ def compare_ports(checks, facts):
 
 
 def compare_timing(checks, facts, wanted, corner):
-    if wanted is None or "period" not in wanted:
+    if wanted is None:
         checks.report(f"timing {corner}", False, "no sign-off figures to compare with")
         return
-    tolerance = TOLERANCE_SHARE * wanted["period"]
-    for name, kinds, _, _ in SLACKS:
-        slacks = [facts["slack"][kind] for kind in kinds if kind in facts["slack"]]
-        measured = min(slacks) if len(slacks) == len(kinds) else None
-        expected = wanted.get(name)
-        ok = measured is not None and expected is not None and abs(measured - expected) <= tolerance
-        checks.report(f"{name} {corner}", ok,
-                      f"{'none' if measured is None else f'{measured:.3f} ns'}, sign-off "
-                      f"{'none' if expected is None else f'{expected:.3f} ns'}, tolerance {tolerance:.3f} ns")
-    clocks = sorted(key.split()[1] for key in wanted if key.startswith("arrival "))
+    measured = worst_paths(facts["endpoint"])
+    for check in CHECKS.values():
+        for kind, label in KINDS.items():
+            found, expected = measured.get((check, kind)), wanted.get((check, kind))
+            ok = found is not None and expected is not None and abs(found[0] - expected[0]) <= TOLERANCE
+            checks.report(f"{check} {label} {corner}", ok,
+                          f"{'none' if found is None else f'{found[0]:.4f} ns, {found[1]}'}; sign-off "
+                          f"{'none' if expected is None else f'{expected[0]:.4f} ns, {expected[1]}'}; "
+                          f"tolerance {TOLERANCE:.3f} ns")
+    clocks = sorted(key.split()[1] for key in wanted if isinstance(key, str) and key.startswith("arrival "))
     for clock in clocks:
-        measured = facts["arrival"].get(clock)
+        found = facts["arrival"].get(clock)
         expected = wanted[f"arrival {clock}"]
-        ok = measured is not None and abs(measured - expected) <= tolerance
+        ok = found is not None and abs(found - expected) <= TOLERANCE
         checks.report(f"clock arrival {clock} {corner}", ok,
-                      f"{'none' if measured is None else f'{measured:.4f} ns'} at the registers, sign-off "
+                      f"{'none' if found is None else f'{found:.4f} ns'} at the registers, sign-off "
                       f"{expected:.4f} ns")
 
 
@@ -526,6 +594,11 @@ def main():
         if step_passed(checks, facts, "netlist", f"netlist links {corner}",
                        f"{' '.join(facts.get('instances', ['?']))} instances"):
             compare_ports(checks, facts)
+            if corner == corners[0]:
+                if lef is None or facts["steps"].get("lef", "did not run") is not None:
+                    checks.report("lef antenna", False, "the abstract was not read")
+                else:
+                    check_antenna(checks, lef, facts, kit)
         if step_passed(checks, facts, "spef", f"spef reads {corner}", f"murre_tfp_{corner}.spef"):
             if facts["steps"].get("annotation", "did not run") is not None:
                 checks.report(f"spef annotates {corner}", False, facts["steps"].get("annotation", "did not run"))

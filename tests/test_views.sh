@@ -43,16 +43,20 @@ fails() {
 }
 
 # damaged copies
-for fault in lef_pin lef_supply spef_truncated sdc_budget sdc_source liberty_pin netlist_fill; do
+for fault in lef_pin lef_supply lef_antenna lef_antenna_area spef_truncated sdc_budget sdc_source liberty_pin netlist_fill; do
   python3 tests/damage_views.py $fault $VIEWS $OUT/views_$fault || wrong=$((wrong + 1))
 done
+python3 tests/damage_views.py sdc_port_delay $VIEWS $OUT/views_sdc_port_delay $REPORT || wrong=$((wrong + 1))
 python3 tests/damage_views.py report_figure $REPORT $OUT/report_figure.json || wrong=$((wrong + 1))
 
 passes good $VIEWS $REPORT
 fails lef_pin "^FAIL  ports: netlist and lef: .*differ: trk_data\[5\]" $OUT/views_lef_pin $REPORT
 fails lef_supply "^FAIL  lef supply VDD: .*Metal5" $OUT/views_lef_supply $REPORT
+fails lef_antenna "^FAIL  lef antenna entries: 0 of" $OUT/views_lef_antenna $REPORT
+fails lef_antenna_area "^FAIL  lef antenna areas: .*differ: hit_valid " $OUT/views_lef_antenna_area $REPORT
 fails spef_truncated "^FAIL  spef (reads|annotates) slow" $OUT/views_spef_truncated $REPORT
-fails sdc_budget "^FAIL  setup to outputs slow" $OUT/views_sdc_budget $REPORT
+fails sdc_budget "^FAIL  setup outputs slow" $OUT/views_sdc_budget $REPORT
+fails sdc_port_delay "^FAIL  setup outputs slow" $OUT/views_sdc_port_delay $REPORT
 fails sdc_source "^FAIL  sdc murre_tfp_slow.func.sdc self-contained: .*source" $OUT/views_sdc_source $REPORT
 fails liberty_pin "^FAIL  ports: netlist and liberty fast: .*differ: busy" $OUT/views_liberty_pin $REPORT
 fails netlist_fill "^FAIL  netlist murre_tfp.v fill: 1 fill" $OUT/views_netlist_fill $REPORT
