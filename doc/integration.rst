@@ -97,16 +97,11 @@ driving every input and 20 fF on every output. In shift mode every port
 except the clocks and test controls has a budget of 10.0 ns against the
 20 MHz shift clock. The constraints of both modes are in :doc:`constraints`.
 
-The antenna columns give what the abstract would carry as ANTENNAGATEAREA
-and ANTENNADIFFAREA. The gate area is the gate oxide inside the block that
-the pin's net reaches. The diffusion area is that of the antenna diodes on
-an input's net, or of the cell that drives an output. For a bus the largest
-bit is given. Every switching port connects to one buffer or delay cell of
-its own, so an input's net reaches that cell's gate only, and no input net
-of run R24 carries a diode. The abstract written by ``write_abstract_lef``
-carries no antenna values, so the chip's antenna check does not see these
-gates. The chip protects them with an ``sg13g2_antennanp`` diode beside each
-input pin of the block, placed before global routing.
+The antenna columns give the gate and diffusion areas that the abstract
+carries for each pin (Antenna data below). For a bus the largest bit is
+given. Every switching port connects to one buffer or delay cell of its own,
+so an input's net reaches that cell's gate only, and no input net of run R24
+carries a diode.
 
 The table is written by ``openroad -python -no_splash scripts/pin_table.py
 build/flow/6_final.odb --out build/flow/reports/pin_table.rst`` from the
@@ -697,9 +692,10 @@ views folder.
    * - File
      - Contents
    * - ``murre_tfp.lef``
-     - abstract: the L as an OVERLAP polygon, signal pins on their edges,
-       VDD and VSS on their TopMetal1 straps only, and Metal1 to TopMetal1
-       obstructed over the L; TopMetal2 is free
+     - abstract: the L as an OVERLAP polygon, signal pins on their edges
+       with their antenna areas, VDD and VSS on their TopMetal1 straps
+       only, and Metal1 to TopMetal1 obstructed over the L; TopMetal2 is
+       free
    * - ``murre_tfp.v``, ``murre_tfp.pg.v``
      - netlist without fill cells, without and with supply pins
    * - ``murre_tfp_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -713,44 +709,75 @@ views folder.
 The kit's extraction rules are nominal, so the slow SPEF carries 12% more
 capacitance and the fast one 12% less.
 
-The constraints of each mode are written by ``flow/handoff_sdc.tcl`` and
-read with nothing else. Each port budget is a delay against the clock port.
-It is counted from the mean arrival of the clock at the block's registers,
-the SRAMs left out, measured at that file's corner from the final database
-and that corner's SPEF, with ``sg13g2_buf_4`` driving the clock port. An
-input delay is the budget plus that mean and an output delay the budget
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints of each mode are written by ``flow/handoff_sdc.tcl`` from
+the files in ``constraints/`` and read with nothing else. Every command of
+those files is carried over with its objects and values resolved, so a
+change there reaches the hand-off SDC at the next ``make views``. Each port
+budget becomes a plain delay against the clock port. Sign-off counts a
+budget from the register whose clock arrival lies nearest the mean of the
+block's registers (the SRAMs left out), which the constraints pass to the
+timer as a reference pin. The timer takes that register's late clock
+arrival for a ``-max`` delay and its early arrival for a ``-min`` delay,
+and under the 5% derates the two lie about 5% of the insertion delay either
+side of the mean. The hand-off SDC counts from the same register and the
+same two arrivals, measured at the file's corner from the final database
+and that corner's SPEF with ``sg13g2_buf_4`` driving the clock port. An
+input delay is the budget plus the arrival and an output delay the budget
 minus it, so the SDC, SPEF and Liberty of one corner must be used together.
-Sign-off takes the late and early arrival of the register nearest the mean.
-Its input slacks are therefore smaller, and its output slacks larger, by up
-to 5% of the insertion delay (0.13 ns at the slow corner). The
-means that the files of run R24 assume are written in the header of each
-file and are given below.
+The header of each file names the reference register of each clock with its
+mean, early and late arrival.
 
-.. list-table:: Mean clock arrival assumed by the hand-off SDC (run R24)
-   :header-rows: 1
+Up to release 1.0 the hand-off delays were counted from the mean alone, for
+``-max`` and ``-min`` alike. Timed with them, output paths came out about
+0.13 ns better and input paths about 0.13 ns worse at the slow corner than
+in sign-off, which a check tolerance of 2% of the period (0.17 ns) let
+pass.
 
-   * - Corner
-     - ``clk``, func, ns
-     - ``axi_aclk``, func, ns
-     - Shift clock, ns
-   * - slow
-     - 2.658
-     - 2.584
-     - 2.656
-   * - typ
-     - 1.661
-     - 1.601
-     - 1.660
-   * - fast (estimate)
-     - 1.106
-     - 1.070
-     - 1.105
+Antenna data
+~~~~~~~~~~~~
+
+Every signal pin of the abstract carries an ``ANTENNADIFFAREA`` and, under
+``ANTENNAMODEL OXIDE1``, an ``ANTENNAGATEAREA``, both on the pin's layer in
+µm², as LEF 5.8 gives them to a chip's router and antenna check. They are
+added to the abstract by ``flow/views_antenna.py`` from the final database,
+because ``write_abstract_lef`` writes none. The gate area is the sum of the
+kit's gate areas of the cell inputs that the pin's net reaches inside the
+block, and the diffusion area the sum of the diffusion areas of the cell
+output and the antenna diodes on it. A pin whose net has no gate or no
+driver inside the block carries 0 for that area.
+
+The block's own nets pass sign-off's antenna check on the routed block, so
+the chip's check needs to judge only the chip's wires. A chip wire that
+reaches a pin sees the block's gate area and diffusion area given there,
+from the pin's layer up. The abstract gives no partial metal area, so the
+block's own wire on a pin's net, at most about 20 µm from the pin to its
+port buffer, is not counted in the chip's ratio. A chip that keeps the
+diode beside each input pin that release 1.0 asked for stays safe without
+relying on these figures.
+
+Views check
+~~~~~~~~~~~
+
+``make check_views`` reads the abstract, the three timing models and the
+netlist back into OpenROAD and requires their ports to agree. It requires
+one gate and one diffusion area on every signal pin of the abstract, each
+equal within 0.0005 µm² to the sum over the netlist's cell pins on that
+pin's net, with the areas taken from the kit's LEF. It then times the
+netlist with the slow hand-off func SDC and the slow SPEF and compares the
+worst setup and hold slack of all endpoints, and separately of the paths
+to registers, from inputs and to outputs, with those of the same kind in
+the sign-off run's endpoint list, each within 10 ps. The clock arrivals
+must agree within 10 ps too. ``make test-views`` runs the check on the
+views and on damaged copies, each of which must fail: one of them has an
+abstract without antenna areas, and another a slow func SDC whose output
+delay on the worst output path of the sign-off run is 30 ps larger.
 
 What the views and checks leave out
 -----------------------------------
 
-- The abstract carries no antenna values. The gate and diffusion areas of
-  the pins are in the pin table.
 - The DRC deck does not check density. The chip's fill and density check
   must cover the block's area.
 - The SRAMs are black boxes in DRC and LVS. Only their edges and their
