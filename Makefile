@@ -239,7 +239,7 @@ signoff/murre_tfp.sources.toml: $(FLOW)/6_final.odb flow/power_sources.py
 # The drop is judged at the activity of the sign-off run's workload simulation, where there
 # is one; otherwise the report takes a default activity and says so in its header.
 REPORTS := $(FLOW_DIR)/reports/signoff
-REPORT_SESSIONS := func_slow func_typ func_fast shift_slow shift_typ shift_fast ir
+REPORT_SESSIONS := func_slow func_typ func_fast shift_slow shift_typ shift_fast ir ir_200 ir_400
 export REPORTS_FROM ?= $(FLOW)
 # The activity is looked up when a report runs, not when make starts: in `make signoff` the sign-off
 # run writes it after make has read this file, and an exported empty value would reach the reports.
@@ -248,8 +248,16 @@ REPORTS_ACTIVITY ?=
 reports: $(REPORTS)/summary.txt
 
 $(REPORTS)/ir.summary: signoff/murre_tfp.sources.toml
+$(REPORTS)/ir_200.summary: $(REPORTS)/sources_200.toml
+$(REPORTS)/ir_400.summary: $(REPORTS)/sources_400.toml
+
+# feed points of wider chip strap pitches, for the drop that the chip trades against its pitch
+$(REPORTS)/sources_%.toml: $(REPORTS_FROM)/6_final.odb flow/power_sources.py
+	@mkdir -p $(REPORTS)
+	$(PYROAD) flow/power_sources.py $(REPORTS_FROM)/6_final.odb $@ --pitch $*
 
 $(REPORT_SESSIONS:%=$(REPORTS)/%.summary): $(REPORTS)/%.summary: $(REPORTS_FROM)/6_final.odb FORCE
+	@rm -f $@
 	$(call stage,REPORT=$* REPORTS_ACTIVITY=$(or $(REPORTS_ACTIVITY),$(wildcard $(SIGNOFF_OUT)/activity/activity.tcl)) \
 	  $(OPENROAD) flow/reports.tcl,report_$*)
 

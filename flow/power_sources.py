@@ -1,19 +1,25 @@
+import argparse
 import os
 import sys
 from pathlib import Path
 
 import odb
 
+flow = os.environ.get("FLOW_DIR", "build/flow")
+parser = argparse.ArgumentParser()
+parser.add_argument("database", nargs="?", default=f"{flow}/6_final.odb")
+parser.add_argument("output", nargs="?", default="signoff/murre_tfp.sources.toml")
+parser.add_argument("--pitch", type=float, default=100.0, help="chip strap pitch of each net, um")
+arguments = parser.parse_args()
+database = arguments.database
+output = Path(arguments.output)
+
 # chip supply straps on TopMetal2, horizontal across the whole block
 # Their places are not fixed by the chip yet. The first VDD strap is put a quarter pitch above
 # the outline's bottom edge and the first VSS strap half a pitch above that.
-CHIP_PITCH = 100.0
-FIRST_STRAP = {"VDD": 25.0, "VSS": 75.0}
+CHIP_PITCH = arguments.pitch
+FIRST_STRAP = {"VDD": CHIP_PITCH / 4, "VSS": 3 * CHIP_PITCH / 4}
 BLOCK_LAYER = "TopMetal1"
-
-flow = os.environ.get("FLOW_DIR", "build/flow")
-database = sys.argv[1] if len(sys.argv) > 1 else f"{flow}/6_final.odb"
-output = Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/murre_tfp.sources.toml")
 
 
 def fail(message):
@@ -28,6 +34,9 @@ def inside(x, y, corners):
             crossings += 1
     return crossings % 2 == 1
 
+
+if CHIP_PITCH <= 0:
+    fail(f"the chip strap pitch must be positive, not {CHIP_PITCH:g} um")
 
 db = odb.dbDatabase.create()
 odb.read_db(db, database)

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/load.tcl
 
-# one mode at one corner (func_slow ... shift_fast), or ir
+# one mode at one corner (func_slow ... shift_fast), or ir, ir_200 and ir_400 at the chip strap pitch
 set report $::env(REPORT)
+set drop [regexp {^ir(?:_(\d+))?$} $report -> pitch]
 set final [expr {[info exists ::env(REPORTS_FROM)] ? $::env(REPORTS_FROM) : $flow}]
 set out $flow/reports/signoff
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -26,7 +27,7 @@ proc write_header {path title lines} {
 }
 
 # corner views, database and the corner's own parasitics
-if {$report eq "ir"} {
+if {$drop} {
   set mode func
   set corner typ
 } else {
@@ -49,7 +50,7 @@ report_parasitic_annotation
 regexp {Found (\d+) unannotated drivers} [sta::redirect_string_end] -> unannotated
 lappend header "" "$unannotated drivers without parasitics, all on nets without loads or unread"
 lappend header SDC [made_from $sdc] corner "$corner ($library), cells and SRAMs"
-if {$report eq "ir"} {
+if {$drop} {
   lappend header "" "the corner and mode at which sign-off judges power and drop"
 }
 if {$corner eq "fast"} {
@@ -61,7 +62,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 
 # setup and hold at this corner
-if {$report ne "ir"} {
+if {!$drop} {
   set path $out/timing_$report.rpt
   write_header $path "Timing of murre_tfp, mode $mode, corner $corner" $header
   set summary [open $out/$report.summary w]
@@ -161,18 +162,26 @@ if {[info exists ::env(REPORTS_ACTIVITY)] && $::env(REPORTS_ACTIVITY) ne ""} {
 }
 
 # feed points: each crossing of a chip TopMetal2 strap with a block TopMetal1 strap of the net
-set sources $root/signoff/murre_tfp.sources.toml
+# ir takes the sign-off run's points at 100 um, ir_200 and ir_400 points that make writes beside the reports.
+set sources [expr {$pitch eq "" ? "$root/signoff/murre_tfp.sources.toml" : "$out/sources_$pitch.toml"}]
 lappend header sources [made_from $sources]
 set points {}
+set chip_pitch ""
 set channel [open $sources]
 while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*sources\.(\w+)\s*=} $line -> net]} {
+  if {[regexp {^# chip TopMetal2 straps every ([0-9.]+) um} $line -> chip_pitch]} {
+    continue
+  } elseif {[regexp {^\s*sources\.(\w+)\s*=} $line -> net]} {
     dict set points $net {}
   } elseif {[regexp {^\s*\["(\w+)",\s*([-0-9.]+),\s*([-0-9.]+)\]} $line -> layer x y]} {
     dict lappend points $net [list $layer $x $y]
   }
 }
 close $channel
+if {$chip_pitch eq "" || ($pitch ne "" && $chip_pitch != $pitch)} {
+  error "reports: $sources is not for chip straps every [expr {$pitch eq "" ? "?" : $pitch}] um"
+}
+lappend header "chip straps" "TopMetal2 every $chip_pitch um for each net"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -202,12 +211,12 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-set path $out/ir.rpt
+set path $out/$report.rpt
 write_header $path "Static IR drop of murre_tfp, mode $mode, corner $corner" $header
 sta::redirect_string_begin
 report_power -digits 4
 set power_report [sta::redirect_string_end]
-if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> watts]} {
+if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> watts] || !($watts > 0)} {
   error "reports: report_power gave no total"
 }
 set channel [open $path a]
@@ -218,7 +227,7 @@ set channel [open $path a]
 puts $channel [format "\n%-4s %8s %9s %7s %9s %9s %9s %-9s %6s  %s" \
   net supply "worst mV" "%" "mean mV" "x um" "y um" layer feeds "worst instance pin"]
 close $channel
-set summary [open $out/ir.summary w]
+set summary [open $out/$report.summary w]
 
 foreach net {VDD VSS} {
   if {![dict exists $points $net] || [llength [dict get $points $net]] == 0} {
@@ -234,7 +243,7 @@ foreach net {VDD VSS} {
       }
     }
   }
-  set vsrc $out/ir_$net.vsrc
+  set vsrc $out/${report}_$net.vsrc
   set channel [open $vsrc w]
   foreach point [dict get $points $net] {
     lassign $point layer x y
@@ -255,7 +264,8 @@ foreach net {VDD VSS} {
   }
   close $channel
 
-  set voltages $out/ir_$net.voltage.csv
+  set voltages $out/${report}_$net.voltage.csv
+  file delete $voltages
   analyze_power_grid -net $net -vsrc $vsrc -voltage_file $voltages
 
   # worst and mean drop over every cell supply pin
@@ -279,6 +289,9 @@ foreach net {VDD VSS} {
   if {$count == 0} {
     error "reports: $voltages holds no voltages"
   }
+  if {!($worst > 0)} {
+    error "reports: $net shows no drop at [format %.1f [expr {$watts * 1e3}]] mW, so the solve did not load the grid"
+  }
   lassign $place x y layer pin
   set percent [expr {100.0 * $worst / $supply}]
   set channel [open $path a]
@@ -286,9 +299,9 @@ foreach net {VDD VSS} {
     $net [expr {$net eq "VDD" ? $supply : 0.0}] [expr {$worst * 1e3}] $percent \
     [expr {$total / $count * 1e3}] $x $y $layer [llength [dict get $points $net]] $pin]
   close $channel
-  puts $summary [format "%-6s %-5s %-6s worst drop %.3f mV (%.3f%% of %.2f V) at (%.2f, %.2f) um on %s, %d feed points, %.1f mW" \
+  puts $summary [format "%-6s %-5s %-6s worst drop %.3f mV (%.3f%% of %.2f V) at (%.2f, %.2f) um on %s, %d feed points every %g um, %.1f mW" \
     $mode $corner $net [expr {$worst * 1e3}] $percent $supply $x $y $layer [llength [dict get $points $net]] \
-    [expr {$watts * 1e3}]]
+    $chip_pitch [expr {$watts * 1e3}]]
 }
 close $summary
 
@@ -305,4 +318,4 @@ dict for {net net_points} $points {
   }
 }
 close $channel
-puts [exec cat $out/ir.summary]
+puts [exec cat $out/$report.summary]
