@@ -646,21 +646,87 @@ they run the whole height of each arm. The SRAMs' VDDARRAY pins are joined
 to VDD inside the block.
 
 The chip must lay horizontal TopMetal2 straps of each net across the whole
-block, at a pitch of at most 100 µm for each net, and join them to the
-block's straps of the same net with TopVia2 at every crossing. The drop
-figures below assume chip straps every 100 µm, the first VDD strap 25 µm
-and the first VSS strap 75 µm above the block's bottom edge, which gives
-397 feed points for VDD and 396 for VSS. The points are listed in
-``signoff/murre_tfp.sources.toml``, written by ``flow/power_sources.py``
-from the database's straps. A coarser pitch raises the block's drop. With
-another pitch or other strap positions the drop must be judged again, with
-feed points at the chip's own crossings.
+block and join them to the block's straps of the same net with TopVia2 at
+every crossing. The sign-off run judges the block with chip straps every
+100 µm for each net, the first VDD strap 25 µm and the first VSS strap
+75 µm above the block's bottom edge, which gives 397 feed points for VDD and
+396 for VSS. The points are listed in ``signoff/murre_tfp.sources.toml``,
+written by ``flow/power_sources.py`` from the database's straps.
 
-The static drop limit of 3% on each rail is shared between the levels,
-because their drops add. The block's share is 3% of the supply from the
-chip's TopMetal2 crossings to any cell in the block. The chip's own drop,
-from its pads to those crossings, comes on top of the block's and must fit
-the chip's own share.
+The static drop limit of 3% on each rail covers the whole path from the
+chip's pads to a cell, and the drops of the two levels add. The limit is
+shared out as below. The block's share is the figure that the chip may rely
+on. Sign-off judges the block against the whole 3%, so the share is held by
+the drop reports of ``make reports`` and not by a sign-off bar.
+
+.. list-table:: Static drop budget of each rail, at 1.20 V
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Share
+     - mV
+   * - block
+     - from the TopMetal2 crossings to the supply pin of any cell, through
+       TopMetal1, Metal5 and the Metal1 rails
+     - 0.5%
+     - 6
+   * - chip
+     - from the pads to the TopMetal2 crossings, TopMetal2 included
+     - 2.5%
+     - 30
+   * - rail
+     - from the pads to the supply pin of any cell
+     - 3%
+     - 36
+
+The chip may lay its straps up to 400 µm apart. At every pitch in the table
+below the first VDD strap lies a quarter pitch and the first VSS strap three
+quarters of a pitch above the block's bottom edge. ``make reports`` solves
+the 100 µm pitch from the sign-off feed points (session ``ir``), and the
+200 µm and 400 µm pitches from feed points that ``flow/power_sources.py
+--pitch`` writes into ``build/flow/reports/signoff/`` (sessions ``ir_200``
+and ``ir_400``), each in a session of its own with the same analysis. A
+wider pitch lengthens the path along the block's TopMetal1 straps between
+crossings, but most of the drop lies in the Metal1 rails and Metal5 straps
+between the block's own TopMetal1 straps, so it rises by less than half
+from 100 µm to 400 µm. With straps at other positions, or a pitch beyond
+400 µm, the drop must be judged again with feed points at the chip's own
+crossings.
+
+.. list-table:: Worst static drop in the block by chip strap pitch, func mode, typ corner, 1.20 V (measured on the baseline build of 1c36753, clock tree database, ``make reports``)
+   :header-rows: 1
+
+   * - Pitch, µm
+     - Feed points, VDD and VSS
+     - VDD, mV
+     - VDD, %
+     - VSS, mV
+     - VSS, %
+   * - 100
+     - 397 and 396
+     - 1.40
+     - 0.116
+     - 1.29
+     - 0.107
+   * - 200
+     - 184 and 204
+     - 1.51
+     - 0.126
+     - 1.40
+     - 0.117
+   * - 400
+     - 92 and 96
+     - 2.04
+     - 0.170
+     - 1.64
+     - 0.136
+
+The figures by pitch were solved on the clock tree database without
+parasitics and at the reports' default activity (0.1 transitions per clock
+cycle at every input), which gives 98.1 mW, about twice the power of the
+workload. They overstate the block's drop, and they have not yet been
+measured on a final database at the workload's activity.
 
 .. list-table:: Power and static drop, func mode, typ corner, 1.20 V (run R24, ``make reports``)
    :header-rows: 1
