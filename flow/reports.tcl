@@ -162,7 +162,7 @@ if {[info exists ::env(REPORTS_ACTIVITY)] && $::env(REPORTS_ACTIVITY) ne ""} {
 }
 
 # feed points: each crossing of a chip TopMetal2 strap with a block TopMetal1 strap of the net
-# ir takes the sign-off run's points at 100 um, ir_200 and ir_400 points that make writes beside the reports.
+# ir reads the sign-off feed points, and ir_200 and ir_400 read those that make writes for their pitch.
 set sources [expr {$pitch eq "" ? "$root/signoff/murre_tfp.sources.toml" : "$out/sources_$pitch.toml"}]
 lappend header sources [made_from $sources]
 set points {}
