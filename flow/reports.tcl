@@ -65,7 +65,7 @@ set sdc $root/constraints/murre_tfp.$mode.sdc
 set header [list database [made_from $database] SPEF [made_from $spef]]
 
 read_liberty $kit/platform/sg13g2_stdcell_$library.lib
-foreach lib [glob $kit/sram/lib/RM_IHPSG13_1P_*_$library.lib] {
+foreach lib [lsort [glob $kit/sram/lib/RM_IHPSG13_1P_*_$library.lib]] {
   read_liberty $lib
 }
 read_db $database
