@@ -231,13 +231,15 @@ def lockup_rules(chains, instances, clock):
     problems = []
     changes = 0
     for index, (members, _, latches) in enumerate(chains):
+        unclocked = []
         for flop in members:
             source, inverted = clock(flop)
             if source is None:
-                problems.append(f"chain {index}: the clock of {flop} leads to neither {' nor '.join(CLOCKS)}")
+                unclocked.append(f"chain {index}: the clock of {flop} leads to neither {' nor '.join(CLOCKS)}")
             elif inverted:
-                problems.append(f"chain {index}: {flop} takes the falling edge of {source}")
-        if problems:
+                unclocked.append(f"chain {index}: {flop} takes the falling edge of {source}")
+        if unclocked:
+            problems += unclocked
             continue
         after = defaultdict(list)
         for position, latch in latches:
@@ -268,8 +270,9 @@ def lockup_rules(chains, instances, clock):
             if source != launching or open_level != "low":
                 problems.append(f"{change} through the latch {latch}, open while {source} is {open_level}, "
                                 f"not while {launching} is low")
-    print(f"scan_flush: {changes} clock changes along the chains, each through one lockup latch open while the "
-          f"launching clock is low" if not problems else "scan_flush: lockup latches")
+    if not problems:
+        print(f"scan_flush: {changes} clock changes along the chains, each through one lockup latch open while the "
+              f"launching clock is low")
     for problem in problems:
         print(f"scan_flush: FAIL {problem}")
     if problems:
