@@ -644,11 +644,11 @@ Scan shift clocks
 The tester's shift clock of 20 MHz (50 ns) must reach both clock ports, but
 the two ports need not be in phase. The clock changes from ``axi_aclk`` to
 ``clk`` at one place in shift, after the last ``axi_aclk`` register of chain
-0. The lockup latch there (sg13g2_dllrq_1, gated by that register's
-``axi_aclk`` net) is open while ``axi_aclk`` is low. A bit launched at a
-rising edge of ``axi_aclk`` therefore leaves the latch only at the following
-falling edge, and the first ``clk`` register takes it at the next rising edge
-of ``clk``. This gives the ``clk`` port about half a period of freedom on
+0. The lockup latch there (sg13g2_dllrq_1, placed beside that register and
+gated from the ``axi_aclk`` tree) is open while ``axi_aclk`` is low. A bit
+launched at a rising edge of ``axi_aclk`` therefore leaves the latch only at
+the following falling edge, and the first ``clk`` register takes it at the
+next rising edge of ``clk``. This gives the ``clk`` port about half a period of freedom on
 either side of ``axi_aclk``:
 
 - ``clk`` early: the latch output, launched at the falling edge of
@@ -701,9 +701,8 @@ the skew. The functional data inputs of 237 scan registers take data from
 the other clock (190 ``clk`` registers and 47 ``axi_aclk`` registers), but
 ``scan_en`` selects the scan input of every register during shift. Of the
 two mask SRAMs, 137 inputs each come from ``axi_aclk`` registers of the AXI
-engine, so the SRAMs may be written with shifting data. Their
-contents are undefined after shift at any skew, and a test must not rely on
-them. These paths are timed in ``func``, where the clocks keep their fixed
+engine, so the SRAMs may be written with shifting data. Their contents are
+undefined after shift at any skew, and a test must not rely on them. These paths are timed in ``func``, where the clocks keep their fixed
 phase.
 
 Power
