@@ -58,9 +58,9 @@ response and ``core_ready`` registers between the two as timed paths.
 
 Every clock has a setup uncertainty of 0.26 ns and a hold uncertainty of
 0.05 ns. Paths between ``clk`` and ``axi_aclk`` carry more, for the arrival
-difference of the two ports (below). Cell and net delays are derated by 5% in both directions (0.95 early,
-1.05 late). The SRAM macros have Liberty views at all three corners, so they
-need no extra derate. Clocks are ideal until the tree is built and propagated
+difference of the two ports (below). Cell and net delays are derated by 5% in
+both directions (0.95 early, 1.05 late). The SRAM macros have Liberty views at
+all three corners, so they need no extra derate. Clocks are ideal until the tree is built and propagated
 afterwards.
 
 Arrival difference of the clock ports
@@ -81,6 +81,8 @@ up of two parts.
 - The two branches from the divider to the ports are built alike, and each
   may be up to 1.4 ns long. On-chip variation of 5%, early on one branch and
   late on the other, parts them by up to 0.14 ns.
+
+Together the two parts give the 0.15 ns.
 
 The block times this as clock uncertainty between the two clocks, in both
 directions. OpenSTA replaces a clock's own uncertainty with the inter-clock
@@ -245,11 +247,11 @@ Against ``clk`` that is a maximum input delay of 10 − 50 + 8.51 = −31.49 ns
 and a minimum of 0. A path to a ``clk`` register then has 40 ns less the
 setup uncertainty, and one to an ``axi_aclk`` register the same, because the
 next ``axi_aclk`` edge after a ``clk`` edge is also 8.51 ns away. Hold is
-checked on the launching edge, as in ``shift``. Two differences remain, and
-both make the flow stricter than sign-off: paths to ``axi_aclk`` registers
-carry the inter-clock uncertainty of 0.41 and 0.20 ns, and the reference is
+checked on the launching edge, as in ``shift``. Paths to ``axi_aclk``
+registers also carry the inter-clock uncertainty of 0.41 and 0.20 ns, which
+makes the flow 0.15 ns stricter than sign-off there. The delays count from
 the mean arrival of ``clk`` rather than of the shift clock at all
-registers, which lies within 0.01 ns of it. ``test_mode`` gets the same
+registers, and the two lie within 0.01 ns of each other. ``test_mode`` gets the same
 window, since the tester sets it before a test and holds it throughout.
 Sign-off holds both at 0 in ``func``, times ``scan_en`` in ``shift`` and
 holds ``test_mode`` at 1 there.

@@ -423,8 +423,9 @@ Clocks
 reach the block's port within 0.15 ns of the coinciding rising edge of
 ``clk``, early or late, at every corner. :doc:`constraints` derives the
 figure from the divider's clock-to-output delay and the mismatch of the
-chip's two clock branches. Both trees inside the block start at their port. The chip balances its own tree
-by treating each clock port as one sink with the insertion delay below.
+chip's two clock branches. Both trees inside the block start at their
+port. The chip balances its own tree by treating each clock port as one sink
+with the insertion delay below.
 That delay is the mean arrival of the clock at the block's registers,
 measured from the port with the constraints' ``sg13g2_buf_4`` driving it,
 and the same mean is the reference of every port budget.
@@ -524,8 +525,8 @@ and 0.20 ns of hold uncertainty. The worst crossing paths are below. The
 figures were measured on the baseline build of 1c36753 after clock tree
 synthesis, with placement estimates of the wires and the 0.15 ns included,
 and before the flow's repair had seen the budget. The closing run will
-replace them. Hold at the fast corner misses by 0.085 ns there, on
-``axi_aclk`` to ``clk``, and the flow's hold repair closes such paths.
+replace them. At that stage hold at the fast corner misses by 0.085 ns on
+``axi_aclk`` to ``clk``, and the flow's later hold repair closes such paths.
 
 .. list-table:: Worst crossing slack, func mode (baseline build of 1c36753, after clock tree synthesis, estimate)
    :header-rows: 1
