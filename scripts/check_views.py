@@ -420,7 +420,7 @@ def signoff_figures(checks, path, corner):
         found = re.match(rf"clock_arrival_(\w+)_func_{corner}_ns$", key)
         if found:
             wanted[f"arrival {found.group(1)}"] = float(value)
-    if not any(key.startswith("arrival") for key in wanted):
+    if not any(isinstance(key, str) and key.startswith("arrival") for key in wanted):
         missing.append(f"clock_arrival_*_func_{corner}_ns")
     checks.report("sign-off report", not missing,
                   f"{path}, {report.get('name', '?')}, verdict {report.get('verdict', '?')}"
