@@ -776,9 +776,10 @@ agrees with that run within 0.1 ps.
 
 Up to release 1.0 the hand-off delays were counted from the mean alone, for
 ``-max`` and ``-min`` alike. Timed with them, output paths came out about
-0.13 ns better and input paths about 0.13 ns worse at the slow corner than
-in sign-off, which a check tolerance of 2% of the period (0.17 ns) let
-pass.
+0.13 ns worse and input paths about 0.13 ns better at the slow corner than
+in sign-off (output setup 1.108 against 1.240 ns and hold 0.168 against
+0.301 ns in the rebuild of release 1.0), which a check tolerance of 2% of
+the period (0.17 ns) let pass.
 
 Antenna data
 ~~~~~~~~~~~~
