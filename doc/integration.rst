@@ -819,7 +819,10 @@ the sign-off run's endpoint list, each within 10 ps. The clock arrivals
 must agree within 10 ps too. ``make test-views`` runs the check on the
 views and on damaged copies, each of which must fail: one of them has an
 abstract without antenna areas, and another a slow func SDC whose output
-delay on the worst output path of the sign-off run is 30 ps larger.
+delay on the worst output path of the sign-off run is 30 ps larger. On the
+baseline build of 1c36753 at detailed route, against ``signoff run --only
+slack,clocks`` on the same database, ``tests/test_views.sh`` gave 13 right
+and 0 wrong. The check has not yet been run on a final database.
 
 What the views and checks leave out
 -----------------------------------
