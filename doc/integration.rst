@@ -694,7 +694,7 @@ from 100 µm to 400 µm. With straps at other positions, or a pitch beyond
 400 µm, the drop must be judged again with feed points at the chip's own
 crossings.
 
-.. list-table:: Worst static drop in the block by chip strap pitch, func mode, typ corner, 1.20 V (measured on the baseline build of 1c36753, clock tree database, ``make reports``)
+.. list-table:: Worst static drop in the block by chip strap pitch, func mode, typ corner, 1.20 V (measured on the baseline build of 1c36753, routed database before the ECO rounds, ``make reports``)
    :header-rows: 1
 
    * - Pitch, µm
@@ -705,27 +705,28 @@ crossings.
      - VSS, %
    * - 100
      - 397 and 396
-     - 1.40
-     - 0.116
-     - 1.29
-     - 0.107
+     - 2.33
+     - 0.194
+     - 2.21
+     - 0.184
    * - 200
      - 184 and 204
-     - 1.51
-     - 0.126
-     - 1.40
-     - 0.117
+     - 2.34
+     - 0.195
+     - 2.30
+     - 0.192
    * - 400
      - 92 and 96
-     - 2.04
-     - 0.170
-     - 1.64
-     - 0.136
+     - 3.00
+     - 0.250
+     - 2.83
+     - 0.236
 
-The figures by pitch were solved on the clock tree database without
-parasitics and at the reports' default activity (0.1 transitions per clock
-cycle at every input), which gives 98.1 mW, about twice the power of the
-workload. They overstate the block's drop, and they have not yet been
+The figures by pitch were solved on the routed database before the ECO
+rounds, with its slow-corner extraction in place of the typical one and at
+the reports' default activity (0.1 transitions per clock cycle at every
+input). That gives 126.5 mW, about two and a half times the power of the
+workload, so the figures overstate the block's drop. They have not yet been
 measured on a final database at the workload's activity.
 
 .. list-table:: Power and static drop, func mode, typ corner, 1.20 V (run R24, ``make reports``)
