@@ -656,8 +656,8 @@ written by ``flow/power_sources.py`` from the database's straps.
 The static drop limit of 3% on each rail covers the whole path from the
 chip's pads to a cell, and the drops of the two levels add. The limit is
 shared out as below. The block's share is the figure that the chip may rely
-on. Sign-off judges the block against the whole 3%, so the share is held by
-the drop reports of ``make reports`` and not by a sign-off bar.
+on. Sign-off judges the block against the whole 3%, so the share is not a
+sign-off bar, and the drop reports of ``make reports`` are read against it.
 
 .. list-table:: Static drop budget of each rail, at 1.20 V
    :header-rows: 1
@@ -688,11 +688,9 @@ the 100 µm pitch from the sign-off feed points (session ``ir``), and the
 --pitch`` writes into ``build/flow/reports/signoff/`` (sessions ``ir_200``
 and ``ir_400``), each in a session of its own with the same analysis. A
 wider pitch lengthens the path along the block's TopMetal1 straps between
-crossings, but most of the drop lies in the Metal1 rails and Metal5 straps
-between the block's own TopMetal1 straps, so it rises by less than half
-from 100 µm to 400 µm. With straps at other positions, or a pitch beyond
-400 µm, the drop must be judged again with feed points at the chip's own
-crossings.
+crossings, and the drop at 400 µm is about 1.3 times that at 100 µm. With
+straps at other positions, or a pitch beyond 400 µm, the drop must be judged
+again with feed points at the chip's own crossings.
 
 .. list-table:: Worst static drop in the block by chip strap pitch, func mode, typ corner, 1.20 V (measured on the baseline build of 1c36753, routed database before the ECO rounds, ``make reports``)
    :header-rows: 1
