@@ -200,3 +200,101 @@ Configuration writes in mid-frame and a counter clear in the same cycle as
 an increment were not worked through in the first reading. Their outcomes
 are stated in the interface (Requests that meet) and tested by
 ``test=config`` and ``test=overflow``.
+
+Release 1.0
+-----------
+
+Release 1.0 was read as an integrator reads a block: its constraints,
+floorplan, clock and scan scripts, views, integration notes and run
+records. Each finding below (RR rows) is fixed in release 1.1 and closed
+by the test or run named. R30 is the closing run of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - RR-1
+     - serious
+     - The outline was derived from the synthesized cell area on every
+       run, and the floorplan check asked only for an L and the notch's
+       shares, so a change of synthesis would have moved the chip's
+       interface with nothing failing.
+     - The six corners are committed data (``flow/murre_tfp.outline``),
+       the floorplan is drawn from them, and the floorplan check requires
+       that exact polygon. Utilization of the L is a reported figure.
+     - CI steps ``floorplan_check`` and ``corner_moved_fails`` (a copy
+       with the notch corner moved by one site must fail), and the
+       ``floorplan_corner_moved`` case of ``make test-checks``.
+   * - RR-2
+     - serious
+     - ``scan_en`` was held by case analysis in both sign-off modes, so
+       its net to every scan enable and clock gate test enable was timed
+       nowhere in sign-off.
+     - ``shift`` leaves ``scan_en`` free and times it from its port with
+       the tester's 10 ns. The flow gives ``scan_en`` and ``test_mode``
+       the same window against ``clk``.
+     - Sign-off ``shift`` mode of R30, and the ``scan_en`` slack lines of
+       the shift reports.
+   * - RR-3
+     - serious
+     - Chain 0 shifted its ``axi_aclk`` flops straight into ``clk`` flops,
+       which holds only while both clock ports arrive in phase.
+     - The lockup latch ``scan_lockup_0``, open while ``axi_aclk`` is low,
+       sits at the clock change. The integration notes give the port skew
+       that shift tolerates.
+     - ``make check_scan_flush`` (lockup rules, and shifts with ``clk``
+       20 ns late and early), and the ``lockup_bypassed`` and
+       ``lockup_wrong_clock`` cases of ``make test-checks``.
+   * - RR-4
+     - serious
+     - The arrival difference between the ``clk`` and ``axi_aclk`` ports
+       had no budget, and the notes asked only that edges arrive
+       together.
+     - A budget of 0.15 ns either way is derived in the constraints and
+       timed in ``func`` as inter-clock uncertainty for setup and hold.
+     - Sign-off ``func`` mode of R30, and the crossing slack lines of the
+       func reports.
+   * - RR-5
+     - minor
+     - The SRAM views were read in directory order, and a build folder
+       could mix stages run at different thread counts.
+     - Every file list of the flow is sorted, and every OpenROAD stage
+       stamps ``THREADS``.
+     - Runs R29 and R30, the same stage inputs from two checkouts (see
+       the run record).
+   * - RR-6
+     - serious
+     - The abstract carried no antenna data, so the chip's antenna check
+       could not judge the wires to the block's pins.
+     - The views stage adds the gate and diffusion areas of every signal
+       pin to the LEF, and the views check reads them.
+     - ``make check_views`` on R30, and the damaged LEF case of
+       ``make test-views``.
+   * - RR-7
+     - serious
+     - The views check passed output paths 0.13 ns away from sign-off's,
+       since its tolerance was 2% of the period.
+     - The hand-off SDC counts port delays from the same reference
+       register arrivals as sign-off, and the check compares input and
+       output path slacks separately within 10 ps.
+     - ``make check_views`` on R30, and the damaged SDC case of
+       ``make test-views``.
+   * - RR-8
+     - minor
+     - The drop was given for the 100 µm strap pitch alone, so the chip
+       could not weigh a wider pitch.
+     - The drop is also reported at 200 and 400 µm, and the drop budget
+       is split between the block and the chip.
+     - The ``ir_200`` and ``ir_400`` reports of R30.
+   * - RR-9
+     - minor
+     - Fast-corner hold was +0.027 ns on SRAM timing that stands in for
+       −40 °C, with the SRAM paths not shown apart.
+     - The fast reports give the worst hold path into and out of an SRAM
+       separately.
+     - The SRAM hold lines of the func and shift fast reports of R30.
