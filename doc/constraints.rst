@@ -102,7 +102,7 @@ figure on those paths, so the figure is the sum.
      - 0.26 + 0.15 = 0.41
      - 0.05 + 0.15 = 0.20
 
-The crossings have setup slack to spare. On the baseline build of 1c36753,
+The crossings have setup slack to spare. On run R28 (commit 1c36753),
 after clock tree synthesis and with placement estimates of the wires, the
 worst crossing had 1.365 ns of setup slack at the slow corner with the
 0.15 ns included, on ``axi_aclk`` to ``clk``. The same budget takes the
@@ -256,7 +256,7 @@ window, since the tester sets it before a test and holds it throughout.
 Sign-off holds both at 0 in ``func``, times ``scan_en`` in ``shift`` and
 holds ``test_mode`` at 1 there.
 
-On the baseline build of 1c36753, after clock tree synthesis and with
+On run R28 (commit 1c36753), after clock tree synthesis and with
 placement estimates of the wires, the flow's view and sign-off's ``shift``
 agree on ``scan_en`` within 1 ps. The worst setup slack is 33.449 ns in
 the flow and 33.450 ns in ``shift`` at the slow corner, both to the test

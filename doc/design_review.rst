@@ -207,7 +207,7 @@ Release 1.0
 Release 1.0 was read as an integrator reads a block: its constraints,
 floorplan, clock and scan scripts, views, integration notes and run
 records. Each finding below (RR rows) is fixed in release 1.1 and closed
-by the test or run named. R30 is the closing run of release 1.1.
+by the test or run named. R29 is the closing run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ by the test or run named. R30 is the closing run of release 1.1.
      - ``shift`` leaves ``scan_en`` free and times it from its port with
        the tester's 10 ns. The flow gives ``scan_en`` and ``test_mode``
        the same window against ``clk``.
-     - Sign-off ``shift`` mode of R30, and the ``scan_en`` slack lines of
+     - Sign-off ``shift`` mode of R29, and the ``scan_en`` slack lines of
        the shift reports.
    * - RR-3
      - serious
@@ -257,7 +257,7 @@ by the test or run named. R30 is the closing run of release 1.1.
        together.
      - A budget of 0.15 ns either way is derived in the constraints and
        timed in ``func`` as inter-clock uncertainty for setup and hold.
-     - Sign-off ``func`` mode of R30, and the crossing slack lines of the
+     - Sign-off ``func`` mode of R29, and the crossing slack lines of the
        func reports.
    * - RR-5
      - minor
@@ -265,15 +265,16 @@ by the test or run named. R30 is the closing run of release 1.1.
        could mix stages run at different thread counts.
      - Every file list of the flow is sorted, and every OpenROAD stage
        stamps ``THREADS``.
-     - Runs R29 and R30, the same stage inputs from two checkouts (see
-       the run record).
+     - Run R28, a clean run of 1c36753 on another machine, which
+       repeated R24's clock tree and global route and R25's first ECO
+       round to the last digit (``runs/r29_release_1_1.rst``).
    * - RR-6
      - serious
      - The abstract carried no antenna data, so the chip's antenna check
        could not judge the wires to the block's pins.
      - The views stage adds the gate and diffusion areas of every signal
        pin to the LEF, and the views check reads them.
-     - ``make check_views`` on R30, and the damaged LEF case of
+     - ``make check_views`` on R29, and the damaged LEF case of
        ``make test-views``.
    * - RR-7
      - serious
@@ -282,7 +283,7 @@ by the test or run named. R30 is the closing run of release 1.1.
      - The hand-off SDC counts port delays from the same reference
        register arrivals as sign-off, and the check compares input and
        output path slacks separately within 10 ps.
-     - ``make check_views`` on R30, and the damaged SDC case of
+     - ``make check_views`` on R29, and the damaged SDC case of
        ``make test-views``.
    * - RR-8
      - minor
@@ -290,11 +291,11 @@ by the test or run named. R30 is the closing run of release 1.1.
        could not weigh a wider pitch.
      - The drop is also reported at 200 and 400 µm, and the drop budget
        is split between the block and the chip.
-     - The ``ir_200`` and ``ir_400`` reports of R30.
+     - The ``ir_200`` and ``ir_400`` reports of R29.
    * - RR-9
      - minor
      - Fast-corner hold was +0.027 ns on SRAM timing that stands in for
        −40 °C, with the SRAM paths not shown apart.
      - The fast reports give the worst hold path into and out of an SRAM
        separately.
-     - The SRAM hold lines of the func and shift fast reports of R30.
+     - The SRAM hold lines of the func and shift fast reports of R29.

@@ -519,13 +519,13 @@ mode (2.656 ns at the slow corner in run R24).
 The block times the 0.15 ns in func mode as clock uncertainty between the
 two clocks, added to each clock's own, so a crossing has 0.41 ns of setup
 and 0.20 ns of hold uncertainty. The worst crossing paths are below. The
-figures were measured on the baseline build of 1c36753 after clock tree
+figures were measured on run R28 (commit 1c36753) after clock tree
 synthesis, with placement estimates of the wires and the 0.15 ns included,
 and before the flow's repair had seen the budget. The closing run will
 replace them. At that stage hold at the fast corner misses by 0.085 ns on
 ``axi_aclk`` to ``clk``, and the flow's later hold repair closes such paths.
 
-.. list-table:: Worst crossing slack, func mode (baseline build of 1c36753, after clock tree synthesis, estimate)
+.. list-table:: Worst crossing slack, func mode (run R28, commit 1c36753, after clock tree synthesis, estimate)
    :header-rows: 1
 
    * - Direction
@@ -627,13 +627,13 @@ corner loaded.
 
 In shift mode ``scan_en`` is timed from its port to the scan enables of
 the flops and the test enables of the clock gates, with the tester's 10 ns
-of the 50 ns cycle. Its worst slacks below were measured on the baseline
-build of 1c36753 after clock tree synthesis, with placement estimates of
-the wires, and the closing run will replace them. Timing ``scan_en`` left
+of the 50 ns cycle. Its worst slacks below were measured on run R28 (commit
+1c36753) after clock tree synthesis, with placement estimates of the
+wires. Timing ``scan_en`` left
 every other path of the mode as it was there, at 35.589 ns of setup and
 0.013 ns (slow) and 0.049 ns (fast) of hold.
 
-.. list-table:: Worst ``scan_en`` slack, shift mode (baseline build of 1c36753, after clock tree synthesis, estimate)
+.. list-table:: Worst ``scan_en`` slack, shift mode (run R28, commit 1c36753, after clock tree synthesis, estimate)
    :header-rows: 1
 
    * - Corner
@@ -654,7 +654,7 @@ is given separately for paths into the memories (address, data, write,
 read and enable pins) and out of them (from the clock pin, through the read
 data). Both modes give the same figures.
 
-.. list-table:: Worst hold at the SRAMs, fast corner (baseline build of 1c36753, after clock tree synthesis, estimate)
+.. list-table:: Worst hold at the SRAMs, fast corner (run R28, commit 1c36753, after clock tree synthesis, estimate)
    :header-rows: 1
 
    * - Paths
@@ -765,10 +765,10 @@ The tolerance in the table is the slack of that crossing at equal port
 arrivals. The latch path was timed on the placed design with ideal clocks,
 both ports defined as clocks of their own, and the clock tree delays to the
 latch's ``axi_aclk`` register and to the ``clk`` register after it were
-added from the clock tree of the baseline build of 1c36753 (global route
+added from the clock tree of run R28 (commit 1c36753) (global route
 database, placement parasitics, with the 5% derates).
 
-.. list-table:: Skew between the clock ports that shift tolerates (placement of a6fe71f, clock tree of the baseline build of 1c36753)
+.. list-table:: Skew between the clock ports that shift tolerates (placement of a6fe71f, clock tree of run R28 (commit 1c36753))
    :header-rows: 1
 
    * - ``clk`` port against ``axi_aclk`` port
@@ -783,7 +783,7 @@ database, placement parasitics, with the 5% derates).
      - hold, ``scan_lockup_0`` to ``u_regs.counter[25]``
      - 25.27 ns (25.47 ideal, tree −0.20)
      - 25.01 ns (25.16 ideal, tree −0.16)
-   * - ``clk`` late, without the latch (baseline build of 1c36753)
+   * - ``clk`` late, without the latch (run R28, commit 1c36753)
      - hold, ``u_regs.u_engine.access_wdata[31]`` to ``u_regs.counter[25]``
      - 0.49 ns
      - 0.09 ns
@@ -861,7 +861,7 @@ crossings, and the drop at 400 µm is about 1.3 times that at 100 µm. With
 straps at other positions, or a pitch beyond 400 µm, the drop must be judged
 again with feed points at the chip's own crossings.
 
-.. list-table:: Worst static drop in the block by chip strap pitch, func mode, typ corner, 1.20 V (measured on the baseline build of 1c36753, routed database before the ECO rounds, ``make reports``)
+.. list-table:: Worst static drop in the block by chip strap pitch, func mode, typ corner, 1.20 V (measured on run R28 (commit 1c36753), routed database before the ECO rounds, ``make reports``)
    :header-rows: 1
 
    * - Pitch, µm
@@ -968,13 +968,13 @@ input delay is the budget plus the arrival and an output delay the budget
 minus it, so the SDC, SPEF and Liberty of one corner must be used together.
 The header of each file names the reference register of each clock with its
 mean, early and late arrival. The figures below were measured on the
-baseline build of 1c36753 at detailed route (``5_2_drt.odb``, before the ECO
+run R28, commit 1c36753 at detailed route (``5_2_drt.odb``, before the ECO
 rounds), so they show the spread of the two arrivals and not the released
 clock tree. There the slow SDC picks the same reference registers as a
 sign-off run on that database, and every slack kind of the views check
 agrees with that run within 0.1 ps.
 
-.. list-table:: Reference arrivals of the hand-off func SDC (baseline build of 1c36753, detailed route)
+.. list-table:: Reference arrivals of the hand-off func SDC (run R28, commit 1c36753, detailed route)
    :header-rows: 1
 
    * - Corner
@@ -1059,7 +1059,7 @@ must agree within 10 ps too. ``make test-views`` runs the check on the
 views and on damaged copies, each of which must fail: one of them has an
 abstract without antenna areas, and another a slow func SDC whose output
 delay on the worst output path of the sign-off run is 30 ps larger. On the
-baseline build of 1c36753 at detailed route, against ``signoff run --only
+run R28, commit 1c36753 at detailed route, against ``signoff run --only
 slack,clocks`` on the same database, ``tests/test_views.sh`` gave 13 right
 and 0 wrong. The check has not yet been run on a final database.
 

@@ -157,7 +157,7 @@ the kit is committed: `make kit` copies the memory library into
 | `make flow` | the whole flow to `build/flow/6_final.gds` and the hand-off views in `build/flow/views` |
 | `make signoff` | the whole flow from a clean checkout, the views, `signoff run` in full, the project's own checks and the reports |
 | `make checks` | the project's own checks on the final design: scan flush with the chain and lockup latch rules, four-state reset, withdrawn SRAM, outline and clock targets, every shape inside the outline, and the views against the last sign-off run |
-| `make reports` | timing by mode and corner with the five worst paths, and the static drop of each supply, into `build/flow/reports/signoff` |
+| `make reports` | timing by mode and corner with the five worst paths, the worst `scan_en`, clock crossing and SRAM hold paths, and the static drop of each supply at the chip strap pitches of 100, 200 and 400 µm, into `build/flow/reports/signoff` |
 | `make test-checks`, `make test-views` | each own check on the final design and on damaged copies, which must fail |
 | `make bench` | sign-off's bench check alone |
 | `tests/test_read_latency.sh` | the bench on the RTL with the store read latency checker bound in, and on a copy with one more read stage, which must fail |
