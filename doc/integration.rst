@@ -8,15 +8,16 @@ grid on Metal5 and TopMetal1. TopMetal2 is left to the chip over the whole
 outline, and the chip feeds the block's TopMetal1 straps from TopMetal2
 straps of its own.
 
-The figures on this page come from run R24, the release run, whose record
-names the commits that built it. The figures sit in the tables below, each
-of which names its run and source, so that a later run replaces them table
-by table: ``make reports`` writes the timing and drop reports into
+The pin table and the reference arrivals of the hand-off SDC come from run
+R29, the closing run of release 1.1, and the other figures from the earlier
+runs R24 and R28. The figures sit in the tables below, each of which names
+its run and source, so that a later run replaces them table by table.
+``make reports`` writes the timing and drop reports into
 ``build/flow/reports/signoff/``, and the pin table is written by
-``scripts/pin_table.py`` (here from R24's final database). The block is
-signed off by the sign-off tool (``signoff run --release``: SIGNOFF PASS);
-the project's own clock aims for the clk spread and the SRAM clock lead are
-open, as the README lists.
+``scripts/pin_table.py`` (here from R29's final database). Release 1.0 (run R24)
+passed ``signoff run --release``. Release 1.1's run R29 meets the project's
+own clock aims for the clk spread and the SRAM clock lead, and its sign-off
+is not complete, as the README lists.
 
 Outline and keep-outs
 ---------------------
@@ -104,13 +105,13 @@ which hold both at 0. The constraints of both modes are in :doc:`constraints`.
 The antenna columns give the gate and diffusion areas that the abstract
 carries for each pin (Antenna data below). For a bus the largest bit is
 given. Every switching port connects to one buffer or delay cell of its own,
-so an input's net reaches that cell's gate only, and no input net of run R24
+so an input's net reaches that cell's gate only, and no input net of run R29
 carries a diode.
 
 The table is written by ``openroad -python -no_splash scripts/pin_table.py
 build/flow/6_final.odb --out build/flow/reports/pin_table.rst`` from the
 pins and cells of the final database and the functional constraints
-(run R24).
+(run R29).
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +274,7 @@ pins and cells of the final database and the functional constraints
      - Metal3
      - 805.98 to 847.56
      - 7.7 against ``axi_aclk``
-     - 0.1092
+     - 0.2132
      -
    * - ``s_axi_awready``
      - output
@@ -369,7 +370,7 @@ pins and cells of the final database and the functional constraints
      - Metal3
      - 1134.84 to 1146.18
      - 7.7 against ``axi_aclk``
-     - 0.2132
+     - 0.1092
      -
    * - ``s_axi_wvalid``
      - input
@@ -409,7 +410,7 @@ pins and cells of the final database and the functional constraints
      - Metal3
      - 1278.48
      - 1.702 against ``clk``
-     - 0.2132
+     - 0.1092
      -
 
 Clocks
@@ -514,16 +515,16 @@ sign-off's setup and hold pass on every memory path.
 
 In shift mode the tester drives one 20 MHz clock into both clock ports, and
 its mean arrival at the registers is the same as that of ``clk`` in func
-mode (2.656 ns at the slow corner in run R24).
+mode (2.774 ns at the slow corner in run R29's hand-off SDC).
 
 The block times the 0.15 ns in func mode as clock uncertainty between the
 two clocks, added to each clock's own, so a crossing has 0.41 ns of setup
 and 0.20 ns of hold uncertainty. The worst crossing paths are below. The
 figures were measured on run R28 (commit 1c36753) after clock tree
 synthesis, with placement estimates of the wires and the 0.15 ns included,
-and before the flow's repair had seen the budget. The closing run will
-replace them. At that stage hold at the fast corner misses by 0.085 ns on
-``axi_aclk`` to ``clk``, and the flow's later hold repair closes such paths.
+and before the flow's repair had seen the budget. At that stage hold at
+the fast corner misses by 0.085 ns on ``axi_aclk`` to ``clk``, and the
+flow's later hold repair closes such paths.
 
 .. list-table:: Worst crossing slack, func mode (run R28, commit 1c36753, after clock tree synthesis, estimate)
    :header-rows: 1
@@ -967,14 +968,13 @@ and that corner's SPEF with ``sg13g2_buf_4`` driving the clock port. An
 input delay is the budget plus the arrival and an output delay the budget
 minus it, so the SDC, SPEF and Liberty of one corner must be used together.
 The header of each file names the reference register of each clock with its
-mean, early and late arrival. The figures below were measured on the
-run R28, commit 1c36753 at detailed route (``5_2_drt.odb``, before the ECO
-rounds), so they show the spread of the two arrivals and not the released
-clock tree. There the slow SDC picks the same reference registers as a
+mean, early and late arrival. The figures below are the headers of run
+R29's views, written from its final database. On run R28 (commit 1c36753)
+at detailed route, the slow SDC picked the same reference registers as a
 sign-off run on that database, and every slack kind of the views check
-agrees with that run within 0.1 ps.
+agreed with that run within 0.1 ps.
 
-.. list-table:: Reference arrivals of the hand-off func SDC (run R28, commit 1c36753, detailed route)
+.. list-table:: Reference arrivals of the hand-off func SDC (run R29, ``make views``)
    :header-rows: 1
 
    * - Corner
@@ -984,34 +984,34 @@ agrees with that run within 0.1 ps.
      - Late, ns
    * - slow
      - ``clk``
-     - 2.610
-     - 2.480
-     - 2.741
+     - 2.774
+     - 2.635
+     - 2.913
    * - slow
      - ``axi_aclk``
-     - 2.580
-     - 2.451
-     - 2.709
+     - 2.785
+     - 2.645
+     - 2.924
    * - typ
      - ``clk``
-     - 1.631
-     - 1.550
-     - 1.713
+     - 1.731
+     - 1.644
+     - 1.817
    * - typ
      - ``axi_aclk``
-     - 1.598
-     - 1.518
-     - 1.678
+     - 1.734
+     - 1.647
+     - 1.821
    * - fast (estimate)
      - ``clk``
-     - 1.084
-     - 1.030
-     - 1.139
+     - 1.151
+     - 1.093
+     - 1.208
    * - fast (estimate)
      - ``axi_aclk``
-     - 1.069
-     - 1.016
-     - 1.123
+     - 1.162
+     - 1.104
+     - 1.220
 
 Up to release 1.0 the hand-off delays were counted from the mean alone, for
 ``-max`` and ``-min`` alike. Timed with them, output paths came out about

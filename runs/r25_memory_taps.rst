@@ -178,8 +178,8 @@ Every check but ``record`` passed, setup slack +0.067 ns among them. The
 ``record`` check failed on power alone: 48.916 mW against the 47.883 mW
 recorded from R24, more than 2% apart. The 845 trim buffers of the first
 round and their wire add about 1 mW of clock power. The figure moved
-because the design moved, so it is recorded anew from the clean run
-(not yet run: see the runs table).
+because the design moved, so it is recorded anew from a clean run. The
+clean runs of these ECO rounds are R26, R28 and R29 (:doc:`r29_release_1_1`).
 
 Lessons
 -------

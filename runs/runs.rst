@@ -309,3 +309,33 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      -
      -
      - :doc:`r25_memory_taps`
+   * - R27
+     - a0492e1, clean checkout, make signoff
+     - ECO rounds; ended with its machine before any figure past detailed route was read
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r29_release_1_1`
+   * - R28
+     - 1c36753, clean checkout, make signoff
+     - second ECO round, stopped to free its cores for R29; repeated R24 to global route and R25 c's first round exactly
+     - +0.012 (global route)
+     - 0
+     - +0.021 (fast, global route)
+     - 0
+     -
+     -
+     - :doc:`r29_release_1_1`
+   * - R29
+     - 9a14be5, clean checkout, make signoff
+     - GDS and views; sign-off in DRC when recorded, 27 checks passed; own targets PASS
+     - +0.156 (flow's final report)
+     - 0
+     - +0.008 (fast, flow's final report)
+     - 0
+     -
+     - 958,241
+     - :doc:`r29_release_1_1`

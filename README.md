@@ -8,34 +8,37 @@ matches and resolves entry and exit tracks into 64-bit records. It is one
 flat block, `murre_tfp`, on IHP SG13G2 at 117.5 MHz, with ten SRAM macros
 inside an L-shaped outline. Software reaches it over AXI4-Lite.
 
-![layout of run R24](runs/r24_final.png)
+![layout of run R29](runs/r29_final.png)
 
-**Release 1.0 passes the sign-off tool, but the block is not signed off:
-the project's own clock targets check, one of the scripts that sign-off
-needs besides the tool, fails.** Run R24, `make signoff THREADS=8` from a clean checkout of
-commit 5d8bc84 with an empty build folder (2 h 9 min), built the block
-from synthesis to GDS and views. Its sign-off run ended `SIGNOFF OPEN
-murre_tfp (not signed off): 29 passed; open: record`, the record waiting for
-its first row; `signoff run --record` on the same database ended `SIGNOFF
-PASS murre_tfp: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record` and wrote `runs/signoff.csv` (commit 3d0e83a), and `signoff run
---release` at 3d0e83a ended:
+**Release 1.1 is not signed off yet.** Its closing run R29, `make signoff
+THREADS=8` from a clean checkout of commit 9a14be5 with an empty build
+folder, built the block from synthesis to GDS and views in 3 h 11 min
+(20:16 to 23:27 UTC). When this was written, its sign-off run had passed
+27 checks (lock, design, size, placement, structure, grid, antenna,
+bench, coverage, macros, equiv, parasitics, electrical, slack, crossings,
+corners, exceptions, gatesim, mutants, constrained, clocks, sdc, power,
+routing, rtl, ir and lvs) and was still in DRC, with the goals and the
+record to follow. `signoff run --record` on the same database was running
+beside it. `signoff run --release` has not been run on R29, and release
+1.1 is not tagged. The project's own clock targets check,
+`scripts/targets.py` on R29's database at 9a14be5, passed every aim (see
+below), so the row `targets` has left `signoff/pending`. The pending list
+holds `murre_tfp:record`, since `runs/signoff.csv` still holds release
+1.0's figures. Release 1.0 (tag `v1.0`, run R24) stays the signed-off
+release of the tool: `--release` ended `SIGNOFF PASS murre_tfp: 30 passed`
+on it.
 
-    SIGNOFF PASS murre_tfp: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-The same `--release` run on R24's database at f465d96, the last commit
-before the release tag `v1.0` (documents only since 3d0e83a), gave the same
-line. `signoff/pending` holds no sign-off row. It keeps one row of the
-project's own, `targets`: the clk spread and six SRAMs' clock lead miss
-the project's own clock aims (below), after three attempts recorded in
-`runs/r21_routed_clock_trim.rst`. The run record is
-`runs/r24_release_run.rst`; every figure below comes from R24 unless its
-row says otherwise. Commits 85d12f3, 5ef8278 and 5ad1619, after the tag,
-change the ECO rounds (memory pairs re-tapped from the routed clock, trim
-chains rounded to the nearest step, an `axi_aclk` root delay, the last
-stage's clock pin buffer beside its driver), so `make signoff` at the
-current commit builds a database other than R24's; no clean run of it has
-been read to its end yet (see Open).
+Release 1.1 differs from 1.0 in the items of the review
+table's release rows: the outline drawn from committed corners, a lockup
+latch where scan chain 0 passes from `axi_aclk` to `clk`, `scan_en` timed
+in `shift`, a 0.15 ns arrival budget between the two clock ports, sorted
+file lists and `THREADS` in every stage stamp, antenna data in the
+abstract, a hand-off SDC counted as sign-off counts it with a views check
+within 10 ps, the drop at 200 and 400 µm strap pitch, and the SRAM hold
+paths reported apart. Rows that name R29 come from it, the others from
+R24 (release 1.0); the run record is `runs/r29_release_1_1.rst`. Commits
+after 9a14be5 change documents, the scan flush and views checks and the
+pending list, and no input of a flow stage or of the sign-off run.
 
 The RTL is frozen at commit 7d70629; later RTL changes need a reason from
 a report, a review or a failing test. The outline is the L with corners
@@ -54,11 +57,11 @@ floorplan check requires exactly that polygon.
 | AXI clock | 17.02 ns, clk / 2 | timed with clk as related clocks, passes | R24, sign-off |
 | Clock port skew | at most 0.5 ns | 0.317 ns at slow (`u_output.skid_valid`), pass at every corner in both modes | R24, sign-off |
 | Clock pin slew at typical | at most 150 ps | 101.9 ps, 0 of 5,551 pins over | R24, sign-off |
-| Clock trees balanced at the registers | within 100 ps | −74 ps slow, −35 ps fast | R24, `make checks` |
-| clk insertion at the registers, slow | reported | mean 2.658 ns, 2.514 to 2.973 ns; typ 1.661, fast 1.080 (estimate) | R24, `make reports` |
-| clk spread at the registers, slow | at most 0.4 ns (Specification, Clock trees) | 0.459 ns; fast 0.199 ns | R24, `make checks`, open |
-| SRAM clock ahead of its registers | 0.5 to 1 ns | stations 2 and 3: 0.728 to 0.854 ns; station 0: 0.330 to 0.389 ns; station 1: 0.345 to 0.396 ns; mask memories: 0.769 to 1.087 ns | R24, `make checks`, open |
-| Global route overflow | 0 | 0 | R24 |
+| Clock trees balanced at the registers | within 100 ps | +11 ps slow, +11 ps fast | R29, `scripts/targets.py` |
+| clk insertion at the registers, slow | reported | 2.680 to 3.015 ns; fast 1.084 to 1.246 ns (mean 1.151) | R29, `scripts/targets.py` |
+| clk spread at the registers, slow | at most 0.4 ns (Specification, Clock trees) | 0.334 ns; fast 0.162 ns | R29, `scripts/targets.py` |
+| SRAM clock ahead of its registers | 0.5 to 1 ns | mask memories 0.756 to 0.837 ns; station 0: 0.726 to 0.817 ns; station 1: 0.661 to 0.709 ns; station 2: 0.833 to 0.889 ns; station 3: 0.813 to 0.871 ns | R29, `scripts/targets.py` |
+| Global route overflow | 0 | 0 | R29 |
 | DRC | clean, no waiver | 0 markers (density not checked by the deck; SRAMs black boxes) | R24, sign-off |
 | LVS | clean, no waiver | pass: 167,975 instances, 70,687 nets, 346 ports compared (SRAMs black boxes) | R24, sign-off |
 | Antenna | no net over the rule | none | R24, sign-off |
@@ -80,7 +83,7 @@ floorplan check requires exactly that polygon.
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control | R24, sign-off; in CI |
 | Cells of the synthesized netlist, buffers and ties aside | about 31,000, ceiling 62,000 | 52,880 logic cells, 5,551 registers (57,126 cells in sign-off's count) | R24, sign-off size |
 | Starting utilization of the L | 53% | 52.9% | R24, `make checks` |
-| Placed cells over the L | reported | 59.7% with the SRAMs (943,825 µm² of cells, 70,096 cells) | R24 |
+| Placed cells over the L | reported | 60.1% with the SRAMs (958,241 µm² of cells, 71,395 cells) | R29 |
 | Die width and height | at most 2229.6 x 1640.52 µm | 2229.6 x 1640.52 µm | R24, sign-off goals |
 
 The hand-off views (`make views`, listed in the integration notes) are read
@@ -95,51 +98,60 @@ the RTL (frozen at 7d70629), the testbench (twelve runs, 100% of lines and
 branches, mutants over the bar, and the store read latency measured on
 every read), the constraints for `func` and `shift`, the whole flow from
 synthesis to GDS with the hand-off views, reports and the project's own
-checks under make, and every check of the sign-off tool: R24 passes setup
-and hold in both modes at every corner, electrical limits and port
-buffers, port skew and clock pin slew, DRC, LVS, antennas, the rtl check by
-register name, equivalence, gate-level simulation, crossings, structure,
-power, drop, grid and routing, and its figures are recorded in
-`runs/signoff.csv`.
+checks under make. Release 1.0's database (R24) passes every check of the
+sign-off tool and its figures are in `runs/signoff.csv`. The project's own clock aims, open in release 1.0 as
+the row `targets`, are met in R29: the clk arrivals spread 0.334 ns at the
+slow corner against 0.4 ns, and every SRAM leads its registers by 0.661
+to 0.889 ns against 0.5 to 1.0 ns. The nine findings of the release 1.0
+reading (RR rows of the review table) are closed by the tests and runs
+named there.
 
-Open, as the row `targets` of `signoff/pending` (the clock aims of the
-specification that the sign-off tool does not measure; the block counts as
-signed off only when they pass too):
+Open:
 
-- the clk arrivals spread 0.459 ns at the slow corner against the aim of
-  0.4 ns, and station 0's and station 1's memories lead their registers by
-  only 0.33 to 0.40 ns, the mask memories by up to 1.09 ns, against 0.5 to
-  1.0 ns. Three attempts (R16, R18, R21) took the spread from 0.860 ns
-  without a routed trim (R22) to 0.459 ns; the routed clock wires of the
-  long branches come out slower than the tree's estimates, and the routed
-  trim stops within its smallest step of its aim. Sign-off's own clock
-  checks pass.
-- A fourth attempt, R25 (trial on R24's routed build restarted from the
-  first ECO round, `runs/r25_memory_taps.rst`), met every clock target at
-  5ad1619: clk 2.627 to 2.922 ns at slow (0.295 ns spread), every SRAM
-  0.739 to 0.947 ns ahead of its registers, trees −0.044 ns apart. Its
-  trial sign-off failed only `record`: power 48.916 mW against the 47.883
-  mW recorded from R24 (over 2%), from the trim buffers' clock power. The
-  clean run of 5ad1619 (R26) lost its records with its machine before its
-  sign-off report was read, and the clean run of a0492e1 (R27) was still
-  in the ECO rounds when this was written. Still to do: a clean `make
-  signoff` read to its end, `signoff run --record` on it, then `--release`
-  and the `targets` row removed if its own checks pass.
+- R29's sign-off run read to its end (DRC, goals, record), then
+  `signoff run --record` on R29's database to write release 1.1's
+  figures into `runs/signoff.csv` (power and cell counts moved with the
+  trim buffers, the lockup latch and the crossing hold buffers), then
+  `signoff run --release` and the tag `v1.1`. A sign-off run of the
+  block takes about 45 minutes, most of it DRC.
+- `make checks`, `make reports`, `make test-checks` and `make test-views`
+  on R29's database. The integration notes still quote R24 and R28 for
+  the figures that come from these reports, each table naming its run.
 
-Noticed and left: runs at a pinned thread count repeat only up to global
-route; R21 and R24 ran the same scripts, built identical clock trees, and
-parted at global route (`runs/r24_release_run.rst`), so a later `make
-signoff` at the release commit gives figures near, not equal to, R24's.
-On R24, `make test-checks` gave 24 right and 1 wrong (the targets check on
-the final design, failing for the open clock aims) and `make test-views`
-10 right, 0 wrong. CI (`.ci/run`, empty home folder) passed 8 of 8 on
-3d0e83a in 545 s.
+Runs at a pinned thread count repeat. R28, a clean `make signoff` of
+1c36753 on this machine, repeated R24's clock tree and global route and
+the first ECO round of R25 pass c to the last digit, and a rebuild of
+868f754 from a clean checkout at `THREADS=8` on another machine (1 h 49
+min) repeated every stage of R24 and every figure of its sign-off report.
+R21 and R24 had parted at global route; the cause was not found, and the
+SRAM views, which the flow read in directory order then, are now read in
+sorted order.
 
-The run table in `runs/runs.rst` has every run, the failed ones too. The
-fast corner uses the SRAM timing characterized at −55 °C in place of
-−40 °C, so fast-corner figures of the SRAM paths are estimates. Sign-off's
-DRC deck does not check density, and the SRAMs are black boxes in DRC and
-LVS.
+Noticed and left:
+
+- The clock tree is built on the platform's wire model, which is
+  optimistic for the long branches, so the ECO rounds of R29 add 1,606
+  trim buffers after routing, and the clk insertion is 2.7 to 3.0 ns at
+  the slow corner. A tree built for the routed wires is the next piece of
+  work.
+- The fast corner uses the SRAM timing characterized at −55 °C in place
+  of −40 °C, so fast-corner figures of the SRAM paths are estimates. The
+  worst fast hold into an SRAM is reported apart (integration notes).
+- The plan lets no scan chain mix the two clocks. Chain 0 does, once,
+  through the lockup latch, since the 108 `axi_aclk` flops are too few for
+  a chain of their own within 10% of the mean length.
+- The split of the 3% drop per rail between the block (0.5%) and the chip
+  (2.5%) is the project's choice; sign-off judges the block against the
+  whole 3% at the 100 µm pitch only.
+- The flow's own final report times `scan_en` and `test_mode` with the
+  shift window against `clk`; sign-off's `func` mode holds both at 0.
+- Sign-off's DRC deck does not check density, and the SRAMs are black
+  boxes in DRC and LVS.
+
+CI (`.ci/run`, empty home folder) passed 10 of 10 steps at f5cb2e4 in
+1,157 s.
+
+The run table in `runs/runs.rst` has every run, the failed ones too.
 
 ## Using the repository
 
