@@ -193,6 +193,43 @@ if {!$drop} {
         -fields {slew cap input_pins fanout} -digits 3 >> $path
     }
   }
+
+  # port skew that shift tolerates at the lockup latch
+  # Each port gets a shift clock of its own, with the same period and uncertainties. The slack
+  # of the latch crossing at equal port arrivals is then how far the clk port may come early
+  # (setup) or late (hold) against the axi_aclk port, the final clock trees included.
+  if {$mode eq "shift"} {
+    set latch [get_cells scan_lockup_0]
+    if {[llength $latch] != 1} {
+      error "reports: the lockup latch scan_lockup_0 is missing"
+    }
+    create_clock -name shift_clk -period 50.0 [get_ports clk]
+    create_clock -name shift_axi -period 50.0 [get_ports axi_aclk]
+    set_propagated_clock [all_clocks]
+    set_clock_uncertainty -setup 0.26 [all_clocks]
+    set_clock_uncertainty -hold 0.05 [all_clocks]
+    set selection [list -through [get_pins scan_lockup_0/Q] -to [all_registers -clock shift_clk]]
+    set lines {}
+    foreach {check min_max} {setup max hold min} {
+      lappend lines [worst_path $mode $corner lockup>clk $check $min_max $selection]
+    }
+    set channel [open $path a]
+    puts $channel "Lockup latch crossing, clk and axi_aclk as separate shift clocks\n"
+    foreach line $lines {
+      puts $channel $line
+    }
+    puts $channel ""
+    close $channel
+    foreach min_max {max min} {
+      report_checks -path_delay $min_max {*}$selection -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 3 >> $path
+    }
+    set summary [open $out/$report.summary a]
+    foreach line $lines {
+      puts $summary $line
+    }
+    close $summary
+  }
   puts [exec cat $out/$report.summary]
   exit
 }
