@@ -248,7 +248,8 @@ export REPORTS_FROM ?= $(FLOW)
 # run writes it after make has read this file, and an exported empty value would reach the reports.
 REPORTS_ACTIVITY ?=
 
-reports: $(REPORTS)/summary.txt
+# The sessions read the views' parasitics, so the views come first.
+reports: views $(REPORTS)/summary.txt
 
 $(REPORTS)/ir.summary: signoff/murre_tfp.sources.toml
 $(REPORTS)/ir_200.summary: $(REPORTS)/sources_200.toml

@@ -59,7 +59,10 @@ if {$drop} {
   lassign [split $report _] mode corner
 }
 set library [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set spef $final/[dict get {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef} $corner]
+# the views' parasitics, each scaled once from the extraction as sign-off scales it
+# The flow's 6_final_fast.spef carries 0.786 of the extracted capacitance, not 0.88, since
+# adjust_rc scales the extraction and not the slow values written before it.
+set spef $final/views/murre_tfp_$corner.spef
 set database $final/6_final.odb
 set sdc $root/constraints/murre_tfp.$mode.sdc
 set header [list database [made_from $database] SPEF [made_from $spef]]
