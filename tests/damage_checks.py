@@ -169,15 +169,16 @@ def lockup_latch(text):
 
 
 def lockup_bypassed(text):
-    """The lockup latch taken out and the flop after it fed from the latch's input, so that the chain changes clock without it."""
+    """The lockup latch taken out and the cell after it fed from the latch's input, so that the chain changes clock without it."""
     latch, _, name, pins = lockup_latch(text)
     text = text[:latch.start()] + text[latch.end():]
-    loads = [item for item in instances(text) if item[3].get("SCD") == pins["Q"]]
+    # hold repair may put a delay cell between the latch and the next flop's scan input
+    loads = [(item, pin) for item in instances(text) for pin, net in item[3].items() if net == pins["Q"]]
     if len(loads) != 1:
-        raise ValueError(f"{len(loads)} scan inputs on {pins['Q']}")
-    found, _, load, _ = loads[0]
-    print(f"{name} taken out, {load} takes {pins['D']}")
-    return replace_pin(text, found, "SCD", pins["D"] + " " if pins["D"].startswith("\\") else pins["D"])
+        raise ValueError(f"{len(loads)} loads on {pins['Q']}")
+    (found, _, load, _), pin = loads[0]
+    print(f"{name} taken out, {load} takes {pins['D']} at {pin}")
+    return replace_pin(text, found, pin, pins["D"] + " " if pins["D"].startswith("\\") else pins["D"])
 
 
 def lockup_wrong_clock(text):
