@@ -108,7 +108,10 @@ worst crossing had 1.365 ns of setup slack at the slow corner with the
 0.15 ns included, on ``axi_aclk`` to ``clk``. The same budget takes the
 worst crossing hold at the fast corner from +0.065 to −0.085 ns, and the
 flow's hold repair, which reads the same constraints, closes it with delay
-cells. A budget that the chip can still meet was chosen over a larger one,
+cells. On the final database of run R29 the worst crossing has +0.323 ns
+of setup slack (slow corner, ``axi_aclk`` to ``clk``) and +0.047 ns of
+hold slack (fast corner, ``clk`` to ``axi_aclk``), as the integration
+notes list by corner. A budget that the chip can still meet was chosen over a larger one,
 since each extra 0.1 ns costs delay cells on every short crossing.
 
 Port budgets

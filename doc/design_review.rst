@@ -248,8 +248,9 @@ by the test or run named. R29 is the closing run of release 1.1.
        sits at the clock change. The integration notes give the port skew
        that shift tolerates.
      - ``make check_scan_flush`` (lockup rules, and shifts with ``clk``
-       20 ns late and early), and the ``lockup_bypassed`` and
-       ``lockup_wrong_clock`` cases of ``make test-checks``.
+       20 ns late and early), the ``lockup_bypassed`` and
+       ``lockup_wrong_clock`` cases of ``make test-checks``, and the
+       lockup latch lines of the shift reports of R29.
    * - RR-4
      - serious
      - The arrival difference between the ``clk`` and ``axi_aclk`` ports
@@ -265,9 +266,9 @@ by the test or run named. R29 is the closing run of release 1.1.
        could mix stages run at different thread counts.
      - Every file list of the flow is sorted, and every OpenROAD stage
        stamps ``THREADS``.
-     - Run R28, a clean run of 1c36753 on another machine, which
-       repeated R24's clock tree and global route and R25's first ECO
-       round to the last digit (``runs/r29_release_1_1.rst``).
+     - Run R28, a clean run of 1c36753, which repeated R24's clock tree
+       and global route and R25's first ECO round to the last digit
+       (``runs/r29_release_1_1.rst``).
    * - RR-6
      - serious
      - The abstract carried no antenna data, so the chip's antenna check

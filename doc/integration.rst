@@ -8,16 +8,12 @@ grid on Metal5 and TopMetal1. TopMetal2 is left to the chip over the whole
 outline, and the chip feeds the block's TopMetal1 straps from TopMetal2
 straps of its own.
 
-The pin table and the reference arrivals of the hand-off SDC come from run
-R29, the closing run of release 1.1, and the other figures from the earlier
-runs R24 and R28. The figures sit in the tables below, each of which names
-its run and source, so that a later run replaces them table by table.
-``make reports`` writes the timing and drop reports into
-``build/flow/reports/signoff/``, and the pin table is written by
-``scripts/pin_table.py`` (here from R29's final database). Release 1.0 (run R24)
-passed ``signoff run --release``. Release 1.1's run R29 meets the project's
-own clock aims for the clk spread and the SRAM clock lead, and its sign-off
-is not complete, as the README lists.
+The figures on this page come from run R29, the closing run of release
+1.1, unless a table names another run. Each table names its run and
+source, so that a later run replaces them table by table. ``make reports``
+writes the timing and drop reports into ``build/flow/reports/signoff/``,
+and the pin table is written by ``scripts/pin_table.py``. The README gives
+the release's sign-off verdict.
 
 Outline and keep-outs
 ---------------------
@@ -56,12 +52,12 @@ site.
 
 The abstract obstructs Metal1 to TopMetal1 over the L and declares the L as
 an OVERLAP polygon, so the notch and TopMetal2 stay free for the chip. Over
-the block the chip may route on TopMetal2 only. In run R24 every drawn layer
+the block the chip may route on TopMetal2 only. In run R29 every drawn layer
 of the GDS (34 of 34) lies inside the outline, and the abstract offers VDD
 and VSS on TopMetal1 only, as reported by ``scripts/outline_shapes.py`` on
 the final DEF, GDS and abstract.
 
-.. list-table:: Keep-outs (run R24)
+.. list-table:: Keep-outs (run R29)
    :header-rows: 1
 
    * - Where
@@ -428,7 +424,7 @@ That delay is the mean arrival of the clock at the block's registers,
 measured from the port with the constraints' ``sg13g2_buf_4`` driving it,
 and the same mean is the reference of every port budget.
 
-.. list-table:: Insertion delay, func mode, from the port to the registers (run R24, ``make reports``)
+.. list-table:: Insertion delay, func mode, from the port to the registers (run R29, ``make reports``)
    :header-rows: 1
 
    * - Clock
@@ -440,46 +436,49 @@ and the same mean is the reference of every port budget.
    * - ``clk``
      - slow
      - 5,443
-     - 2.658
-     - 2.514
-     - 2.973
+     - 2.774
+     - 2.681
+     - 3.015
    * - ``clk``
      - typ
      - 5,443
-     - 1.661
-     - 1.578
-     - 1.848
+     - 1.731
+     - 1.649
+     - 1.879
    * - ``clk``
      - fast (estimate)
      - 5,443
-     - 1.080
-     - 1.007
-     - 1.206
+     - 1.151
+     - 1.084
+     - 1.246
    * - ``axi_aclk``
      - slow
-     - 108
-     - 2.584
-     - 2.577
-     - 2.596
+     - 109
+     - 2.785
+     - 2.780
+     - 2.843
    * - ``axi_aclk``
      - typ
-     - 108
-     - 1.601
-     - 1.596
-     - 1.608
+     - 109
+     - 1.734
+     - 1.730
+     - 1.797
    * - ``axi_aclk``
      - fast (estimate)
-     - 108
-     - 1.058
-     - 1.055
-     - 1.062
+     - 109
+     - 1.162
+     - 1.158
+     - 1.193
+
+The ``axi_aclk`` count includes the lockup latch of scan chain 0 (Test
+below).
 
 The SRAMs are clocked early inside the block, so that their read access and
 their address hold fit the cycle. Their clock pins lead the mean of the
 ``clk`` tree as below. The lead is the block's own and needs nothing from
 the chip.
 
-.. list-table:: SRAM clock lead on the clk mean, func mode (run R24, ``make reports``)
+.. list-table:: SRAM clock lead on the clk mean, func mode (run R29, ``make reports``)
    :header-rows: 1
 
    * - SRAMs
@@ -487,31 +486,31 @@ the chip.
      - Typ, ns
      - Fast, ns (estimate)
    * - ``u_hit.u_mask[0]``, ``u_hit.u_mask[1]``
-     - 0.881
-     - 0.530
-     - 0.323
+     - 0.814
+     - 0.507
+     - 0.329
    * - ``u_store.u_bank_0_0``, ``u_store.u_bank_0_1``
-     - 0.387
-     - 0.233
-     - 0.155
+     - 0.815
+     - 0.483
+     - 0.299
    * - ``u_store.u_bank_1_0``, ``u_store.u_bank_1_1``
-     - 0.189
-     - 0.147
-     - 0.115
+     - 0.715
+     - 0.462
+     - 0.311, 0.310
    * - ``u_store.u_bank_2_0``, ``u_store.u_bank_2_1``
-     - 0.839
-     - 0.523
-     - 0.335
+     - 0.892, 0.884
+     - 0.560, 0.553
+     - 0.369, 0.363
    * - ``u_store.u_bank_3_0``, ``u_store.u_bank_3_1``
-     - 0.855
-     - 0.534
-     - 0.336
+     - 0.861, 0.865
+     - 0.527, 0.531
+     - 0.337, 0.341
 
 The project aims at a lead of 0.5 to 1.0 ns on each memory's own read-data
-registers at the slow corner. In run R24 station 0's memories lead theirs
-by 0.33 to 0.39 ns, station 1's by 0.35 to 0.40 ns and the mask memories
-theirs by 0.77 to 1.09 ns, so those six miss that aim (``make checks``);
-sign-off's setup and hold pass on every memory path.
+registers at the slow corner. In run R29 every memory meets it (``make
+checks``): the mask memories lead theirs by 0.756 to 0.837 ns, station 0's
+by 0.726 to 0.817 ns, station 1's by 0.661 to 0.709 ns, station 2's by
+0.833 to 0.889 ns and station 3's by 0.813 to 0.871 ns.
 
 In shift mode the tester drives one 20 MHz clock into both clock ports, and
 its mean arrival at the registers is the same as that of ``clk`` in func
@@ -519,14 +518,10 @@ mode (2.774 ns at the slow corner in run R29's hand-off SDC).
 
 The block times the 0.15 ns in func mode as clock uncertainty between the
 two clocks, added to each clock's own, so a crossing has 0.41 ns of setup
-and 0.20 ns of hold uncertainty. The worst crossing paths are below. The
-figures were measured on run R28 (commit 1c36753) after clock tree
-synthesis, with placement estimates of the wires and the 0.15 ns included,
-and before the flow's repair had seen the budget. At that stage hold at
-the fast corner misses by 0.085 ns on ``axi_aclk`` to ``clk``, and the
-flow's later hold repair closes such paths.
+and 0.20 ns of hold uncertainty. The worst crossing paths of the final
+database are below, with the 0.15 ns included.
 
-.. list-table:: Worst crossing slack, func mode (run R28, commit 1c36753, after clock tree synthesis, estimate)
+.. list-table:: Worst crossing slack, func mode (run R29, ``make reports``)
    :header-rows: 1
 
    * - Direction
@@ -535,34 +530,35 @@ flow's later hold repair closes such paths.
      - Hold, ns
    * - ``clk`` to ``axi_aclk``
      - slow
-     - +5.408
-     - +0.347
+     - +4.468
+     - +0.507
    * - ``clk`` to ``axi_aclk``
      - typ
-     - +6.378
-     - +0.176
+     - +5.985
+     - +0.219
    * - ``clk`` to ``axi_aclk``
      - fast (estimate)
-     - +6.950
-     - +0.055
+     - +6.865
+     - +0.047
    * - ``axi_aclk`` to ``clk``
      - slow
-     - +1.365
-     - +0.258
+     - +0.323
+     - +0.653
    * - ``axi_aclk`` to ``clk``
      - typ
-     - +3.950
-     - +0.035
+     - +3.555
+     - +0.382
    * - ``axi_aclk`` to ``clk``
      - fast (estimate)
-     - +5.423
-     - −0.085
+     - +5.277
+     - +0.186
 
-The worst setup paths are ``u_regs.access_done`` to
-``u_regs.u_engine.s_axi_rdata[10]`` and ``u_regs.u_engine.access_write`` to
-``u_regs.access_rdata[2]``. The worst hold paths are
-``u_regs.access_rdata[15]`` to ``u_regs.u_engine.s_axi_rdata[15]`` and
-``u_regs.u_engine.access_wdata[8]`` to ``u_regs.cfg_stereo_offset[8]``.
+The worst setup paths are ``u_hit.core_ready`` to the first stage of its
+synchronizer on ``axi_aclk``, and ``u_regs.u_engine.write_address[9]`` to
+``u_regs.access_rdata[1]``. The worst hold paths are
+``u_regs.access_error`` to ``u_regs.u_engine.s_axi_rdata[24]``, and the
+lockup latch ``scan_lockup_0`` to the scan input of
+``u_regs.counter[23]``, a scan path that func mode still times.
 
 Timing
 ------
@@ -628,52 +624,61 @@ corner loaded.
 
 In shift mode ``scan_en`` is timed from its port to the scan enables of
 the flops and the test enables of the clock gates, with the tester's 10 ns
-of the 50 ns cycle. Its worst slacks below were measured on run R28 (commit
-1c36753) after clock tree synthesis, with placement estimates of the
-wires. Timing ``scan_en`` left
-every other path of the mode as it was there, at 35.589 ns of setup and
-0.013 ns (slow) and 0.049 ns (fast) of hold.
+of the 50 ns cycle.
 
-.. list-table:: Worst ``scan_en`` slack, shift mode (run R28, commit 1c36753, after clock tree synthesis, estimate)
+.. list-table:: Worst ``scan_en`` slack, shift mode (run R29, ``make reports``)
    :header-rows: 1
 
    * - Corner
      - Setup, ns
      - Hold, ns
    * - slow
-     - +33.450
-     - +1.209
+     - +29.365
+     - +2.085
    * - typ
-     - +35.593
-     - +0.751
+     - +33.636
+     - +1.127
    * - fast (estimate)
-     - +36.864
-     - +0.466
+     - +36.111
+     - +0.657
+
+The worst setup path ends at the test enable of the clock gate
+``u_builder.g_track[2].u_entry_gate`` and the worst hold path at the scan
+enable of ``u_matcher.stage1_residual[31]``.
 
 The SRAMs' fast view is characterized at −55 °C, so hold at the fast corner
 is given separately for paths into the memories (address, data, write,
 read and enable pins) and out of them (from the clock pin, through the read
-data). Both modes give the same figures.
+data).
 
-.. list-table:: Worst hold at the SRAMs, fast corner (run R28, commit 1c36753, after clock tree synthesis, estimate)
+.. list-table:: Worst hold at the SRAMs, fast corner (run R29, ``make reports``)
    :header-rows: 1
 
    * - Paths
+     - Mode
      - Hold slack, ns
      - Start point
      - End point
    * - into an SRAM
-     - +0.051
-     - ``u_store.write_data[121]``
-     - ``u_store.u_bank_0_1.u_macro/A_DIN[57]``
+     - func
+     - +0.279
+     - ``u_regs.u_engine.access_wdata[25]``
+     - ``u_hit.u_mask[0].u_macro/A_DIN[25]``
+   * - into an SRAM
+     - shift
+     - +0.288
+     - ``u_store.write_data[55]``
+     - ``u_store.u_bank_0_0.u_macro/A_DIN[55]``
    * - out of an SRAM
-     - +1.305
-     - ``u_store.u_bank_2_1.u_macro/A_DOUT[22]``
-     - ``u_store.read_data[342]``
+     - func and shift
+     - +1.353
+     - ``u_store.u_bank_2_0.u_macro/A_DOUT[22]``
+     - ``u_store.read_data[278]``
 
 ``make reports`` writes these lines into the summary of each mode and corner:
-the crossings in every func session, ``scan_en`` in every shift session and
-the SRAM hold paths in both fast sessions. A line that has no timed path to
+the crossings in every func session, ``scan_en`` and the lockup latch
+crossing (Scan shift clocks below) in every shift session, and the SRAM
+hold paths in both fast sessions. A line that has no timed path to
 report says ``not computed``.
 
 Resets
@@ -723,7 +728,7 @@ clock. ``test_mode`` at 1 routes both reset ports past their synchronizers,
 so the tester controls the resets directly, and ``scan_en`` at 1 opens every
 clock gate.
 
-.. list-table:: Scan chains (run R24)
+.. list-table:: Scan chains (run R29, ``make checks``)
    :header-rows: 1
 
    * - Chains
@@ -763,39 +768,39 @@ either side of ``axi_aclk``:
   of 50 ps and the clock tree difference.
 
 The tolerance in the table is the slack of that crossing at equal port
-arrivals. The latch path was timed on the placed design with ideal clocks,
-both ports defined as clocks of their own, and the clock tree delays to the
-latch's ``axi_aclk`` register and to the ``clk`` register after it were
-added from the clock tree of run R28 (commit 1c36753) (global route
-database, placement parasitics, with the 5% derates).
+arrivals. Each shift session of ``make reports`` times it on the final
+database with its extracted parasitics, with ``clk`` and ``axi_aclk``
+defined as two shift clocks of 50 ns, one on each port, the same
+uncertainties and both trees propagated.
 
-.. list-table:: Skew between the clock ports that shift tolerates (placement of a6fe71f, clock tree of run R28 (commit 1c36753))
+.. list-table:: Skew between the clock ports that shift tolerates (run R29, ``make reports``)
    :header-rows: 1
 
    * - ``clk`` port against ``axi_aclk`` port
      - Limiting check
-     - Slow corner
-     - Fast corner
+     - Slow, ns
+     - Typ, ns
+     - Fast, ns (estimate)
    * - ``clk`` early
-     - setup, ``scan_lockup_0`` to ``u_regs.counter[25]``
-     - 23.70 ns (24.01 ideal, tree −0.31)
-     - 24.37 ns (24.44 ideal, tree −0.07)
+     - setup, ``scan_lockup_0`` to ``u_regs.counter[23]``
+     - 23.086
+     - 23.664
+     - 24.016
    * - ``clk`` late
-     - hold, ``scan_lockup_0`` to ``u_regs.counter[25]``
-     - 25.27 ns (25.47 ideal, tree −0.20)
-     - 25.01 ns (25.16 ideal, tree −0.16)
-   * - ``clk`` late, without the latch (run R28, commit 1c36753)
-     - hold, ``u_regs.u_engine.access_wdata[31]`` to ``u_regs.counter[25]``
-     - 0.49 ns
-     - 0.09 ns
+     - hold, ``scan_lockup_0`` to ``u_regs.counter[23]``
+     - 25.803
+     - 25.532
+     - 25.336
 
 The chip must deliver the shift clock to the two ports within 20 ns of each
 other, with a duty cycle of 50%. Each limit follows one phase of
 ``axi_aclk`` one for one: the ``clk`` early limit its low time and the
-``clk`` late limit its high time. The 20 ns leave at least 3.7 ns for the
-final clock trees, whose delays the ECO rounds still change, and for the
-tester's edges. The scan flush check shifts every chain with the ``clk``
-port 20 ns early and 20 ns late as well as in phase.
+``clk`` late limit its high time. The 20 ns leave at least 3.0 ns for the
+tester's edges and duty cycle. The scan flush check shifts every chain
+with the ``clk`` port 20 ns early and 20 ns late as well as in phase.
+Without the latch, as up to release 1.0, the same crossing held only while
+``clk`` came at most 0.49 ns late at the slow corner and 0.09 ns at the
+fast one (run R28, commit 1c36753, clock tree stage).
 
 Other paths cross between the two trees in shift, and none of them limits
 the skew. The functional data inputs of 237 scan registers take data from
@@ -858,11 +863,11 @@ the 100 µm pitch from the sign-off feed points (session ``ir``), and the
 --pitch`` writes into ``build/flow/reports/signoff/`` (sessions ``ir_200``
 and ``ir_400``), each in a session of its own with the same analysis. A
 wider pitch lengthens the path along the block's TopMetal1 straps between
-crossings, and the drop at 400 µm is about 1.3 times that at 100 µm. With
+crossings, and the drop at 400 µm is about 1.35 times that at 100 µm. With
 straps at other positions, or a pitch beyond 400 µm, the drop must be judged
 again with feed points at the chip's own crossings.
 
-.. list-table:: Worst static drop in the block by chip strap pitch, func mode, typ corner, 1.20 V (measured on run R28 (commit 1c36753), routed database before the ECO rounds, ``make reports``)
+.. list-table:: Worst static drop in the block by chip strap pitch, func mode, typ corner, 1.20 V (run R29, ``make reports``)
    :header-rows: 1
 
    * - Pitch, µm
@@ -873,43 +878,38 @@ again with feed points at the chip's own crossings.
      - VSS, %
    * - 100
      - 397 and 396
-     - 2.33
-     - 0.194
-     - 2.21
-     - 0.184
+     - 1.14
+     - 0.095
+     - 1.18
+     - 0.098
    * - 200
      - 184 and 204
-     - 2.34
-     - 0.195
-     - 2.30
-     - 0.192
+     - 1.23
+     - 0.103
+     - 1.31
+     - 0.109
    * - 400
      - 92 and 96
-     - 3.00
-     - 0.250
-     - 2.83
-     - 0.236
+     - 1.53
+     - 0.128
+     - 1.61
+     - 0.134
 
-The figures by pitch were solved on the routed database before the ECO
-rounds, with its slow-corner extraction in place of the typical one and at
-the reports' default activity (0.1 transitions per clock cycle at every
-input). That gives 126.5 mW, about two and a half times the power of the
-workload, so the figures overstate the block's drop. They have not yet been
-measured on a final database at the workload's activity.
+Every pitch leaves the block well inside its share of 0.5%.
 
-.. list-table:: Power and static drop, func mode, typ corner, 1.20 V (run R24, ``make reports``)
+.. list-table:: Power and static drop, func mode, typ corner, 1.20 V (run R29, ``make reports``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained workload
-     - 47.8 mW (SRAMs 15.0, clock 13.6, registers 15.2, logic 4.0)
+     - 49.9 mW (SRAMs 15.0, clock 15.7, registers 15.2, logic 4.0)
    * - leakage
-     - 0.014 mW
+     - 0.015 mW
    * - worst drop on VDD
-     - 1.49 mV, 0.124% (Metal1 at x = 1336.80, y = 638.82 µm)
+     - 1.14 mV, 0.095% (Metal1 at x = 1337.04, y = 359.10 µm)
    * - worst drop on VSS
-     - 0.80 mV, 0.066% (Metal1 at x = 1398.96, y = 1194.87 µm)
+     - 1.18 mV, 0.098% (Metal1 at x = 815.96, y = 468.42 µm)
 
 The power is that of the testbench's sustained workload, with the activity
 of every pin from the sign-off run's simulation of the final netlist at
