@@ -569,7 +569,7 @@ uncertainty of 0.05 ns, and 0.41 and 0.20 ns between ``clk`` and
 ``axi_aclk``. The fast corner uses the SRAMs' timing
 characterized at −55 °C in place of −40 °C, so its figures are estimates.
 
-.. list-table:: Worst slack by mode and corner (run R24, ``make reports``)
+.. list-table:: Worst slack by mode and corner (run R29, ``make reports``)
    :header-rows: 1
 
    * - Mode
@@ -580,47 +580,47 @@ characterized at −55 °C in place of −40 °C, so its figures are estimates.
      - Hold WNS, ns
    * - func
      - slow
-     - +0.093
+     - +0.156
      - 0
      - 0
-     - +0.075
+     - +0.171
    * - func
      - typ
-     - +2.249
+     - +2.207
      - 0
      - 0
-     - +0.074
+     - +0.073
    * - func
      - fast (estimate)
-     - +2.860
+     - +2.832
      - 0
      - 0
-     - +0.030
+     - +0.022
    * - shift
      - slow
-     - +35.405
+     - +23.086
      - 0
      - 0
-     - +0.075
+     - +0.171
    * - shift
      - typ
-     - +37.125
+     - +23.664
      - 0
      - 0
-     - +0.074
+     - +0.073
    * - shift
      - fast (estimate)
-     - +38.157
+     - +24.016
      - 0
      - 0
-     - +0.030
+     - +0.022
 
-No endpoint fails in either mode at any corner. At the slow and typical
-corners the figures equal those of the sign-off run within 1 ps; at the
-fast corner, from the flow's own fast SPEF, setup reads +2.860 against
-+2.807 ns there and hold +0.030 against +0.027 ns. The timing models of the views hold
-the block's own delays and clock tree, each written with only its own
-corner loaded.
+No endpoint fails in either mode at any corner, and every figure equals
+that of the sign-off run on the same database within 1 ps. Setup in shift
+is set by the lockup latch, whose output leaves at the falling edge of
+``axi_aclk`` and so has half the shift cycle to the next ``clk`` register.
+The timing models of the views hold the block's own delays and clock tree,
+each written with only its own corner loaded.
 
 In shift mode ``scan_en`` is timed from its port to the scan enables of
 the flops and the test enables of the clock gates, with the tester's 10 ns
@@ -969,10 +969,9 @@ input delay is the budget plus the arrival and an output delay the budget
 minus it, so the SDC, SPEF and Liberty of one corner must be used together.
 The header of each file names the reference register of each clock with its
 mean, early and late arrival. The figures below are the headers of run
-R29's views, written from its final database. On run R28 (commit 1c36753)
-at detailed route, the slow SDC picked the same reference registers as a
-sign-off run on that database, and every slack kind of the views check
-agreed with that run within 0.1 ps.
+R29's views, written from its final database. On R29 the views check
+found every slack kind of the slow views equal to the sign-off run's
+within 0.1 ps (Views check below).
 
 .. list-table:: Reference arrivals of the hand-off func SDC (run R29, ``make views``)
    :header-rows: 1
@@ -1059,9 +1058,11 @@ must agree within 10 ps too. ``make test-views`` runs the check on the
 views and on damaged copies, each of which must fail: one of them has an
 abstract without antenna areas, and another a slow func SDC whose output
 delay on the worst output path of the sign-off run is 30 ps larger. On the
-run R28, commit 1c36753 at detailed route, against ``signoff run --only
-slack,clocks`` on the same database, ``tests/test_views.sh`` gave 13 right
-and 0 wrong. The check has not yet been run on a final database.
+run R29, against the ``signoff run --record`` on the same database, the
+check passed with setup 0.1558 ns overall and to registers, 1.1015 ns from
+inputs and 1.3860 ns to outputs, and hold 0.1706, 0.3408 and 0.3678 ns,
+each equal to sign-off's, and with the clock arrivals within 0.5 ps.
+``tests/test_views.sh`` gave 13 right and 0 wrong there.
 
 What the views and checks leave out
 -----------------------------------

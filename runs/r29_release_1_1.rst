@@ -13,9 +13,9 @@ in sorted order, the antenna data of the abstract, the hand-off SDC counted
 from sign-off's reference registers, and the drop reports at 200 and
 400 µm.
 
-Commits after 9a14be5 change documents, the scan flush and views checks
-and the pending list, and no input of a flow stage, the views or the
-sign-off run.
+Commits after 9a14be5 change documents, the reports, the project's own
+checks and their damaged cases, the figures file and the pending list, and
+no input of a flow stage or of the views.
 
 Two earlier runs on this machine
 --------------------------------
@@ -88,28 +88,175 @@ tree.
 Sign-off and own checks
 -----------------------
 
-The sign-off run inside ``make signoff`` started at 23:27. When this record
-was written (00:20 UTC) it had passed 27 checks and was in DRC::
+The sign-off run inside ``make signoff`` started at 23:27 and was stopped
+in DRC at the end of the session, after 27 checks had passed. Its
+workload activity (``build/signoff/full/activity/activity.tcl``) was
+complete and is the activity of the reports below.
 
-   PASS  slack        42 of 42 items passed, 282 s
-   PASS  crossings    6 of 6 items passed, 284 s
-   PASS  power        4 of 4 items passed, 972 s
-   PASS  routing      6 of 6 items passed, 1036 s
-   PASS  rtl          6 of 6 items passed, 1070 s
-   PASS  ir           2 of 2 items passed, 1322 s
-   PASS  lvs          11 of 11 items passed, 1644 s
+``signoff run --record -j 12 --out build/signoff/record`` on R29's
+database, from a checkout of 2ca4932 (the same flow, views and sign-off
+inputs as 9a14be5), ran from 00:55 to 02:01 UTC, 66 minutes, of which DRC
+took 3,950 s. Every check passed except ``record`` itself, which failed
+only because the pending row ``murre_tfp:record`` had nothing left under
+it once the figures were written::
 
-with lock, design, size, placement, structure (the lockup latch listed
-under ``[[allow]]``), grid, antenna, bench, coverage, macros, equiv,
-parasitics, electrical, corners, exceptions, gatesim, mutants,
-constrained, clocks and sdc passed before them. DRC, goals and record had
-not reported, so R29 has no verdict here. ``signoff run --record --out
-build/signoff/record`` ran beside it on the same database, from a second
-checkout of 9a14be5, and had not ended either. ``--release`` was not run.
+   PASS  slack        42 of 42 items passed, 314 s
+   PASS  lvs          11 of 11 items passed, 1371 s
+   PASS  drc          3 of 3 items passed, 3950 s
+   PASS  goals        6 of 6 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row murre_tfp:record: remove the row
+   SIGNOFF FAIL murre_tfp (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-The project's clock targets check, ``scripts/targets.py`` at 9a14be5 on
-R29's final database and views (run by hand while the sign-off ran),
-passed every aim::
+Commit e858859 took its figures into ``runs/signoff.csv`` and removed the
+pending list. ``signoff run --release -j 12 --out build/signoff/release``
+at e858859 on the same database ran from 02:05 to 02:27 UTC and ended::
+
+   PASS  drc          3 of 3 items passed, 1296 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS murre_tfp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC ran 590 KLayout rules (decks front, back and wells), where the
+``--record`` run had run 862 (six extra decks); both found no marker.
+``make check_views`` against the ``--release`` report passed as well.
+
+The figures of ``runs/signoff.csv`` that moved from release 1.0 (R24), and
+why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R24
+     - R29
+     - Cause
+   * - power, mW
+     - 47.88
+     - 49.95
+     - the clock trees went from 13.6 to 15.7 mW with the trim buffers
+       (1,606 against about 360 in R24); SRAMs, registers and logic are
+       within 0.1 mW of R24
+   * - cell area, µm²
+     - 943,825
+     - 958,241
+     - the 1,606 trim buffers, 270 hold buffers that the 0.20 ns crossing
+       hold uncertainty called for at the clock tree stage, and the lockup
+       latch with its tie cell
+   * - timed endpoints
+     - 25,424
+     - 31,012
+     - ``scan_en`` is free in ``shift``, so the scan enables of the 5,551
+       flops and the test enables of the clock gates are timed there
+   * - exceptions
+     - 6
+     - 5
+     - the ``shift`` mode no longer holds ``scan_en`` by case analysis,
+       which sign-off counts with the exceptions
+   * - setup slack, ns
+     - +0.093
+     - +0.156
+     - another repair after the ECO rounds of 5ad1619 (R29's ECO rounds
+       ended at −0.082 ns before the last repair, R24's at +0.011 ns)
+   * - hold slack, ns
+     - +0.027
+     - +0.022
+     - fast corner; the worst hold is now a scan path inside the ``clk``
+       tree, ``u_store.read_address[2]`` to the scan input of
+       ``u_finder.lookup_first_width[150]``, whose clock arrivals the
+       trim buffers moved
+   * - wire length, m
+     - 4.540
+     - 4.571
+     - the new buffers' nets
+
+The figures of the run, from ``scripts/run_figures.py
+build/signoff/record/report.json build/flow/reports/signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - func, slow: setup, hold WNS / TNS, ns
+     - +0.156 / 0.000; +0.171 / 0.000
+   * - func, typ: setup, hold WNS / TNS, ns
+     - +2.207 / 0.000; +0.073 / 0.000
+   * - func, fast: setup, hold WNS / TNS, ns
+     - +2.832 / 0.000; +0.022 / 0.000
+   * - shift, slow: setup, hold WNS / TNS, ns
+     - +23.086 / 0.000; +0.171 / 0.000
+   * - shift, typ: setup, hold WNS / TNS, ns
+     - +23.664 / 0.000; +0.073 / 0.000
+   * - shift, fast: setup, hold WNS / TNS, ns
+     - +24.016 / 0.000; +0.022 / 0.000
+   * - clk insertion at the registers, slow, ns
+     - mean 2.774, 2.681 to 3.015, spread 0.334; axi_aclk mean 2.785
+   * - SRAM clock ahead of the clk mean, slow, ns
+     - u_mask[0] 0.814, u_mask[1] 0.814, u_bank_0_0 0.815, u_bank_0_1 0.815, u_bank_1_0 0.715, u_bank_1_1 0.715, u_bank_2_0 0.892, u_bank_2_1 0.884, u_bank_3_0 0.861, u_bank_3_1 0.865
+   * - clk insertion at the registers, typ, ns
+     - mean 1.731, 1.649 to 1.879, spread 0.230; axi_aclk mean 1.734
+   * - SRAM clock ahead of the clk mean, typ, ns
+     - u_mask[0] 0.507, u_mask[1] 0.507, u_bank_0_0 0.483, u_bank_0_1 0.483, u_bank_1_0 0.462, u_bank_1_1 0.462, u_bank_2_0 0.560, u_bank_2_1 0.553, u_bank_3_0 0.527, u_bank_3_1 0.531
+   * - clk insertion at the registers, fast, ns
+     - mean 1.151, 1.084 to 1.246, spread 0.162; axi_aclk mean 1.162
+   * - SRAM clock ahead of the clk mean, fast, ns
+     - u_mask[0] 0.329, u_mask[1] 0.329, u_bank_0_0 0.299, u_bank_0_1 0.299, u_bank_1_0 0.311, u_bank_1_1 0.310, u_bank_2_0 0.369, u_bank_2_1 0.363, u_bank_3_0 0.337, u_bank_3_1 0.341
+   * - clock skew (sign-off), ns
+     - 0.334
+   * - clock pin slew at typ (sign-off), ps
+     - 108.8
+   * - port skew (sign-off), ns
+     - 0.240
+   * - slew: pins over, all modes and corners
+     - 0
+   * - capacitance: pins over, all modes and corners
+     - 0
+   * - fanout: pins over, all modes and corners
+     - 0
+   * - DRC markers
+     - 0 (pass)
+   * - LVS
+     - pass: compared 168038 instances, 71957 nets and 346 ports
+   * - antenna
+     - 0 nets break an antenna rule
+   * - static drop, worst rail
+     - 1.18 mV, 0.098%
+   * - power, sustained workload
+     - 49.9 mW (SRAMs 15.0, clock 15.7)
+   * - cells placed
+     - 71,395
+   * - cell area, µm²
+     - 958,241
+   * - utilization of the L, cells and SRAMs
+     - 60.1% of 3,000,328 µm²
+   * - die width x height, µm
+     - 2229.6 x 1640.52
+
+``make checks`` on R29 (at 2ca4932 for the scan flush, reset, withdrawn
+SRAM, targets and outline checks, at e858859 for the views check against
+the ``--record`` and ``--release`` runs) passed every check:
+
+- scan flush: 16 chains of 346 or 347 flops, one lockup latch, 64 bits
+  through each chain with ``clk`` in phase, 20 ns late and 20 ns early;
+- reset: no output unknown after either reset;
+- withdrawn SRAM: absent from both netlists and the GDS;
+- targets: every aim met, as listed below;
+- outline: 34 of 34 drawn layers inside, supplies on TopMetal1;
+- views: every slack kind equal to sign-off's (setup 0.1558 ns, inputs
+  1.1015, outputs 1.3860; hold 0.1706, inputs 0.3408, outputs 0.3678 ns).
+
+``make test-checks`` gave 29 right and 0 wrong once the damaged case
+``lockup_bypassed`` was taught that hold repair had put a delay cell
+between the latch and the next flop (5ae2f9d); before that it could not
+build the case on R29's netlist and reported 28 right and 1 wrong.
+``make test-views`` gave 13 right and 0 wrong. ``make reports`` (at
+4283bf2, which reads the views' parasitics) gave the timing, crossing,
+``scan_en``, lockup latch, SRAM hold and drop lines that the integration
+notes list.
+
+The project's clock targets check, ``scripts/targets.py``, passed every
+aim::
 
    clk skew, slow                                at most 0.400 ns  PASS    0.334 ns
    trees apart at the registers, slow            within 0.100 ns   PASS    +0.011 ns
@@ -123,8 +270,15 @@ memories), 0.726 to 0.817 ns (station 0), 0.833 to 0.882 ns (bank 2_1)
 and 0.813 to 0.871 ns (station 3). At the fast corner clk reaches its
 registers at 1.084 to 1.246 ns (spread 0.162 ns) and ``axi_aclk`` at
 1.158 to 1.193 ns. This is the fifth attempt at these aims (after R16,
-R18, R21 and R25), and the first clean run to meet them. ``make checks``,
-``make reports``, ``make test-checks`` and ``make test-views`` had not run
-on R29 when this was written.
+R18, R21 and R25), and the first clean run to meet them.
+
+While reading the fast figures, the flow's own fast SPEF was found to
+carry 0.786 of the extracted capacitance instead of 0.88
+(``flow/eco_extract.tcl`` and ``flow/final.tcl`` apply ``adjust_rc`` with
+0.88 / 1.12 after the slow scaling, and the command scales the
+extraction). The flow's final report and the first reports of R29 read
+clk at the fast corner 1.053 to 1.212 ns and fast hold +0.023 ns on it.
+Sign-off extracts on its own and is not affected. ``make reports`` now
+reads the views' SPEF; the flow is left as R29 ran it.
 
 ``runs/r29_final.png`` is the layout.

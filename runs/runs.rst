@@ -331,11 +331,11 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - :doc:`r29_release_1_1`
    * - R29
      - 9a14be5, clean checkout, make signoff
-     - GDS and views; sign-off in DRC when recorded, 27 checks passed; own targets PASS
-     - +0.156 (flow's final report)
+     - GDS and views; --record on its database (figures into runs/signoff.csv), then --release at e858859: SIGNOFF PASS, 30 passed; make checks PASS
+     - +0.156 (sign-off)
      - 0
-     - +0.008 (fast, flow's final report)
+     - +0.022 (fast, sign-off)
      - 0
-     -
+     - 0
      - 958,241
      - :doc:`r29_release_1_1`

@@ -10,35 +10,29 @@ inside an L-shaped outline. Software reaches it over AXI4-Lite.
 
 ![layout of run R29](runs/r29_final.png)
 
-**Release 1.1 is not signed off yet.** Its closing run R29, `make signoff
+**Release 1.1 is signed off.** Its closing run R29, `make signoff
 THREADS=8` from a clean checkout of commit 9a14be5 with an empty build
-folder, built the block from synthesis to GDS and views in 3 h 11 min
-(20:16 to 23:27 UTC). When this was written, its sign-off run had passed
-27 checks (lock, design, size, placement, structure, grid, antenna,
-bench, coverage, macros, equiv, parasitics, electrical, slack, crossings,
-corners, exceptions, gatesim, mutants, constrained, clocks, sdc, power,
-routing, rtl, ir and lvs) and was still in DRC, with the goals and the
-record to follow. `signoff run --record` on the same database was running
-beside it. `signoff run --release` has not been run on R29, and release
-1.1 is not tagged. The project's own clock targets check,
-`scripts/targets.py` on R29's database at 9a14be5, passed every aim (see
-below), so the row `targets` has left `signoff/pending`. The pending list
-holds `murre_tfp:record`, since `runs/signoff.csv` still holds release
-1.0's figures. Release 1.0 (tag `v1.0`, run R24) stays the signed-off
-release of the tool: `--release` ended `SIGNOFF PASS murre_tfp: 30 passed`
-on it.
+folder, built the block from synthesis to GDS and views in 3 h 11 min.
+On R29's database, `signoff run --record` wrote release 1.1's figures into
+`runs/signoff.csv`, and `signoff run --release` at commit e858859 ended
+`SIGNOFF PASS murre_tfp: 30 passed; not applicable: frozen, rebuilt, levels,
+faults` (02:05 to 02:27 UTC). `make checks` passes in full on R29,
+the clock aims included, and `signoff/pending` is gone, since no item is
+open. The figures below come from R29 and from those two sign-off runs;
+commits after 9a14be5 change documents, reports, own checks and their
+damaged cases, the figures file and the pending list, and no input of a
+flow stage or of the views. The run record is `runs/r29_release_1_1.rst`.
+Release 1.1 is tagged `v1.1`; release 1.0 was commit 868f754 (tag `v1.0`,
+run R24).
 
-Release 1.1 differs from 1.0 in the items of the review
-table's release rows: the outline drawn from committed corners, a lockup
-latch where scan chain 0 passes from `axi_aclk` to `clk`, `scan_en` timed
-in `shift`, a 0.15 ns arrival budget between the two clock ports, sorted
-file lists and `THREADS` in every stage stamp, antenna data in the
-abstract, a hand-off SDC counted as sign-off counts it with a views check
-within 10 ps, the drop at 200 and 400 µm strap pitch, and the SRAM hold
-paths reported apart. Rows that name R29 come from it, the others from
-R24 (release 1.0); the run record is `runs/r29_release_1_1.rst`. Commits
-after 9a14be5 change documents, the scan flush and views checks and the
-pending list, and no input of a flow stage or of the sign-off run.
+Release 1.1 differs from 1.0 in the items of the review table's release
+rows: the outline drawn from committed corners, a lockup latch where scan
+chain 0 passes from `axi_aclk` to `clk`, `scan_en` timed in `shift`, a
+0.15 ns arrival budget between the two clock ports, sorted file lists and
+`THREADS` in every stage stamp, antenna data in the abstract, a hand-off
+SDC counted as sign-off counts it with a views check within 10 ps, the
+drop at 200 and 400 µm strap pitch, and the SRAM hold paths reported
+apart.
 
 The RTL is frozen at commit 7d70629; later RTL changes need a reason from
 a report, a review or a failing test. The outline is the L with corners
@@ -50,46 +44,57 @@ floorplan check requires exactly that polygon.
 
 ## Targets and results
 
-| Target | Goal | Result | Run |
+Every row is from run R29. "Sign-off" is the `--record` run on its
+database, whose checks the `--release` run repeated; `make checks` and
+`make reports` ran on the same database.
+
+| Target | Goal | Result | Source |
 |---|---|---|---|
-| Core clock, setup at every corner, both modes | 8.51 ns (117.5 MHz), no violation | pass: func WNS +0.093 ns slow, +2.249 typ, +2.807 fast; shift +35.405 slow; TNS 0 everywhere | R24, sign-off |
-| Hold, both modes, every corner | no violation | pass: worst +0.027 ns (fast corner; slow +0.075, typ +0.074) | R24, sign-off |
-| AXI clock | 17.02 ns, clk / 2 | timed with clk as related clocks, passes | R24, sign-off |
-| Clock port skew | at most 0.5 ns | 0.317 ns at slow (`u_output.skid_valid`), pass at every corner in both modes | R24, sign-off |
-| Clock pin slew at typical | at most 150 ps | 101.9 ps, 0 of 5,551 pins over | R24, sign-off |
-| Clock trees balanced at the registers | within 100 ps | +11 ps slow, +11 ps fast | R29, `scripts/targets.py` |
-| clk insertion at the registers, slow | reported | 2.680 to 3.015 ns; fast 1.084 to 1.246 ns (mean 1.151) | R29, `scripts/targets.py` |
-| clk spread at the registers, slow | at most 0.4 ns (Specification, Clock trees) | 0.334 ns; fast 0.162 ns | R29, `scripts/targets.py` |
-| SRAM clock ahead of its registers | 0.5 to 1 ns | mask memories 0.756 to 0.837 ns; station 0: 0.726 to 0.817 ns; station 1: 0.661 to 0.709 ns; station 2: 0.833 to 0.889 ns; station 3: 0.813 to 0.871 ns | R29, `scripts/targets.py` |
-| Global route overflow | 0 | 0 | R29 |
-| DRC | clean, no waiver | 0 markers (density not checked by the deck; SRAMs black boxes) | R24, sign-off |
-| LVS | clean, no waiver | pass: 167,975 instances, 70,687 nets, 346 ports compared (SRAMs black boxes) | R24, sign-off |
-| Antenna | no net over the rule | none | R24, sign-off |
-| Slew, capacitance, fanout, port buffers | within Liberty limits, a buffer at every switching port | 0 pins over at every corner in both modes | R24, sign-off |
-| Every shape inside the outline, supply pins on TopMetal1 | nothing beyond the L | 34 of 34 drawn layers inside; VDD and VSS on TopMetal1 only | R24, `make checks` |
-| Static IR drop, sustained workload | within 3% | 0.124% (1.49 mV), fed at the chip's TopMetal2 crossings | R24, sign-off |
-| Power, sustained workload | reported | 47.9 mW (SRAMs 15.0, clock trees 13.6) | R24, sign-off |
-| Equivalence with the synthesized netlist | proved | pass | R24, sign-off |
-| Final netlist against the RTL, by register name | proved | pass, 6 of 6 items | R24, sign-off |
-| Gate-level bench, synthesized and final netlists | pass | pass | R24, sign-off |
-| Scan flush, 16 chains | every bit after the chain's length | pass: 5,551 flops, 346 or 347 a chain, no end in a channel or on a synchronizer | R24, `make checks` |
-| No control output unknown after reset (Icarus, four-state) | none | none | R24, `make checks` |
-| Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent in the netlists and GDS | absent | R24, `make checks` |
-| Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | R24, sign-off bench |
+| Core clock, setup at every corner, both modes | 8.51 ns (117.5 MHz), no violation | pass: func WNS +0.156 ns slow, +2.207 typ, +2.832 fast; shift +23.086 slow, +23.664 typ, +24.016 fast; TNS 0 everywhere | sign-off |
+| Hold, both modes, every corner | no violation | pass: worst +0.022 ns (fast corner; slow +0.171, typ +0.073); TNS 0 | sign-off |
+| AXI clock | 17.02 ns, clk / 2 | timed with clk as related clocks, passes | sign-off |
+| Arrival budget between the clock ports | published | 0.15 ns either way, timed as 0.41 ns setup and 0.20 ns hold uncertainty; worst crossing +0.323 ns setup (slow, `axi_aclk` to `clk`), +0.047 ns hold (fast, `clk` to `axi_aclk`) | sign-off, `make reports` |
+| `scan_en` in shift, tester's 10 ns | no violation | setup +29.365 ns slow, hold +0.657 ns fast (worst of the corners) | `make reports` |
+| Port skew that shift tolerates | published | ±20 ns; the lockup latch crossing has 23.086 ns for `clk` early and 25.336 ns for `clk` late (worst corners) | `make reports` |
+| Clock port skew | at most 0.5 ns in func | func 0.075 ns at slow (`clk`, `u_hit.hit_ready`), `axi_aclk` 0.005 ns; shift 0.240 ns against its 1.5 ns | sign-off |
+| Clock pin slew at typical | at most 150 ps | 108.8 ps, 0 of 5,552 pins over | sign-off |
+| Clock trees balanced at the registers | within 100 ps | +11 ps slow, +11 ps fast | `make checks` (targets) |
+| clk insertion at the registers | reported | slow 2.681 to 3.015 ns (mean 2.774); typ 1.649 to 1.879 (mean 1.731); fast 1.084 to 1.246 (mean 1.151) | `make reports` |
+| clk spread at the registers, slow | at most 0.4 ns (Specification, Clock trees) | 0.334 ns; fast 0.162 ns | `make checks` (targets) |
+| SRAM clock ahead of its registers | 0.5 to 1 ns | mask memories 0.756 to 0.837 ns; station 0: 0.726 to 0.817 ns; station 1: 0.661 to 0.709 ns; station 2: 0.833 to 0.889 ns; station 3: 0.813 to 0.871 ns | `make checks` (targets) |
+| Global route overflow | 0 | 0 | flow |
+| DRC | clean, no waiver | 0 markers, 862 rules (density not checked by the deck; SRAMs black boxes) | sign-off |
+| LVS | clean, no waiver | pass: 168,038 instances, 71,957 nets, 346 ports compared (SRAMs black boxes) | sign-off |
+| Antenna | no net over the rule | none | sign-off |
+| Slew, capacitance, fanout, port buffers | within Liberty limits, a buffer at every switching port | 0 pins over at every corner in both modes | sign-off |
+| Every shape inside the outline, supply pins on TopMetal1 | nothing beyond the L | 34 of 34 drawn layers inside; VDD and VSS on TopMetal1 only | `make checks` |
+| Static IR drop, sustained workload | within 3% | 0.098% (1.18 mV, VSS; VDD 0.095%), fed at the chip's TopMetal2 crossings every 100 µm; 0.109% at 200 µm, 0.134% at 400 µm | sign-off; pitches from `make reports` |
+| Power, sustained workload | reported | 49.9 mW (SRAMs 15.0, clock trees 15.7, registers 15.2, logic 4.0) | sign-off |
+| Equivalence with the synthesized netlist | proved | pass | sign-off |
+| Final netlist against the RTL, by register name | proved | pass, 6 of 6 items | sign-off |
+| Gate-level bench, synthesized and final netlists | pass | pass | sign-off |
+| Scan flush, 16 chains | every bit after the chain's length | pass: 5,551 flops and one lockup latch, 346 or 347 a chain, shifted with `clk` in phase, 20 ns early and 20 ns late | `make checks` |
+| No control output unknown after reset (Icarus, four-state) | none | none | `make checks` |
+| Withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist | absent in the netlists and GDS | absent | `make checks` |
+| Segment 47 to first record, four protons | at most 48 cycles, equal to the model | 37 (model 37) | sign-off bench |
 | Store read, address register to matcher operand | the model's 3 cycles | 3 on every measured read of all twelve runs | `tests/test_read_latency.sh`, RTL only, in CI |
-| Back-end cycles per four-proton frame | at most 48 | 44 | R24, sign-off bench |
-| Lost frames, sustained workload | 0 | 0 | R24, sign-off bench |
-| Line and branch coverage | 90% | 100% and 100%, no exclusion | R24, sign-off; in CI |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control | R24, sign-off; in CI |
-| Cells of the synthesized netlist, buffers and ties aside | about 31,000, ceiling 62,000 | 52,880 logic cells, 5,551 registers (57,126 cells in sign-off's count) | R24, sign-off size |
-| Starting utilization of the L | 53% | 52.9% | R24, `make checks` |
-| Placed cells over the L | reported | 60.1% with the SRAMs (958,241 µm² of cells, 71,395 cells) | R29 |
-| Die width and height | at most 2229.6 x 1640.52 µm | 2229.6 x 1640.52 µm | R24, sign-off goals |
+| Back-end cycles per four-proton frame | at most 48 | 44 | sign-off bench |
+| Lost frames, sustained workload | 0 | 0 | sign-off bench |
+| Line and branch coverage | 90% | 100% and 100%, no exclusion | sign-off; in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control | sign-off; in CI |
+| Cells of the synthesized netlist, buffers and ties aside | about 31,000, ceiling 62,000 | 52,880 logic cells, 5,551 registers (57,126 cells in sign-off's count) | sign-off size |
+| Starting utilization of the L | 53% | 52.9% | `make checks` (targets) |
+| Placed cells over the L | reported | 60.1% with the SRAMs (958,241 µm² of cells, 71,395 cells) | sign-off |
+| Die width and height | at most 2229.6 x 1640.52 µm | 2229.6 x 1640.52 µm | sign-off goals |
 
 The hand-off views (`make views`, listed in the integration notes) are read
 back by `make check_views`, which times the netlist with the hand-off SDC
-and the slow SPEF against the sign-off run (R24: setup 0.093 ns against
-0.093 ns, hold 0.075 against 0.075 ns).
+and the slow SPEF against the sign-off run. On R29 against the `--record`
+run every slack kind agreed to the picosecond (setup 0.1558 ns, inputs
+1.1015, outputs 1.3860; hold 0.1706, inputs 0.3408, outputs 0.3678 ns).
+`make test-checks` gave 29 right and 0 wrong and `make test-views`
+13 right and 0 wrong on R29, and `make check_views` passed against the
+`--release` run too.
 
 ## What is closed and what is open
 
@@ -98,25 +103,13 @@ the RTL (frozen at 7d70629), the testbench (twelve runs, 100% of lines and
 branches, mutants over the bar, and the store read latency measured on
 every read), the constraints for `func` and `shift`, the whole flow from
 synthesis to GDS with the hand-off views, reports and the project's own
-checks under make. Release 1.0's database (R24) passes every check of the
-sign-off tool and its figures are in `runs/signoff.csv`. The project's own clock aims, open in release 1.0 as
-the row `targets`, are met in R29: the clk arrivals spread 0.334 ns at the
-slow corner against 0.4 ns, and every SRAM leads its registers by 0.661
-to 0.889 ns against 0.5 to 1.0 ns. The nine findings of the release 1.0
-reading (RR rows of the review table) are closed by the tests and runs
-named there.
+checks under make. Release 1.1's database (R29) passes every check of the
+sign-off tool with the release bars, and every own check. The nine
+findings of the release 1.0 reading (RR rows of the review table) are
+closed by the tests and runs named there.
 
-Open:
-
-- R29's sign-off run read to its end (DRC, goals, record), then
-  `signoff run --record` on R29's database to write release 1.1's
-  figures into `runs/signoff.csv` (power and cell counts moved with the
-  trim buffers, the lockup latch and the crossing hold buffers), then
-  `signoff run --release` and the tag `v1.1`. A sign-off run of the
-  block takes about 45 minutes, most of it DRC.
-- `make checks`, `make reports`, `make test-checks` and `make test-views`
-  on R29's database. The integration notes still quote R24 and R28 for
-  the figures that come from these reports, each table naming its run.
+Open: nothing for release 1.1. The next piece of work is the clock tree
+(below).
 
 Runs at a pinned thread count repeat. R28, a clean `make signoff` of
 1c36753 on this machine, repeated R24's clock tree and global route and
@@ -125,18 +118,28 @@ the first ECO round of R25 pass c to the last digit, and a rebuild of
 min) repeated every stage of R24 and every figure of its sign-off report.
 R21 and R24 had parted at global route; the cause was not found, and the
 SRAM views, which the flow read in directory order then, are now read in
-sorted order.
+sorted order. R29 has not been rebuilt a second time.
 
 Noticed and left:
 
 - The clock tree is built on the platform's wire model, which is
   optimistic for the long branches, so the ECO rounds of R29 add 1,606
   trim buffers after routing, and the clk insertion is 2.7 to 3.0 ns at
-  the slow corner. A tree built for the routed wires is the next piece of
-  work.
+  the slow corner. The clock trees take 15.7 mW of the 49.9 mW (13.6 of
+  47.9 mW in release 1.0). A tree built for the routed wires is the next
+  piece of work.
+- The flow's own fast-corner parasitics carry 0.786 of the extracted
+  capacitance instead of 0.88: `flow/eco_extract.tcl` and `flow/final.tcl`
+  call `adjust_rc` with 0.88 / 1.12 after the slow scaling, and `adjust_rc`
+  scales the extraction, not the slow values. The ECO rounds therefore
+  repair fast-corner hold on 11% too little wire capacitance. Sign-off
+  extracts and scales on its own, so its figures are not affected, and
+  `make reports` now reads the views' SPEF, which is scaled once. The flow
+  is left as R29 ran it and is to be mended with the next flow run.
 - The fast corner uses the SRAM timing characterized at −55 °C in place
   of −40 °C, so fast-corner figures of the SRAM paths are estimates. The
-  worst fast hold into an SRAM is reported apart (integration notes).
+  worst fast hold into an SRAM is +0.279 ns and out of one +1.353 ns
+  (integration notes).
 - The plan lets no scan chain mix the two clocks. Chain 0 does, once,
   through the lockup latch, since the 108 `axi_aclk` flops are too few for
   a chain of their own within 10% of the mean length.
@@ -144,12 +147,13 @@ Noticed and left:
   (2.5%) is the project's choice; sign-off judges the block against the
   whole 3% at the 100 µm pitch only.
 - The flow's own final report times `scan_en` and `test_mode` with the
-  shift window against `clk`; sign-off's `func` mode holds both at 0.
+  shift window against `clk`; sign-off's `func` mode holds both at 0. The
+  pin table gives their func budget, which sign-off never times.
+- The abstract carries gate and diffusion areas but no partial metal area.
 - Sign-off's DRC deck does not check density, and the SRAMs are black
   boxes in DRC and LVS.
 
-CI (`.ci/run`, empty home folder) passed 10 of 10 steps at f5cb2e4 in
-1,157 s.
+CI (`.ci/run`, empty home folder) @@CI@@.
 
 The run table in `runs/runs.rst` has every run, the failed ones too.
 
