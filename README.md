@@ -153,7 +153,8 @@ Noticed and left:
 - Sign-off's DRC deck does not check density, and the SRAMs are black
   boxes in DRC and LVS.
 
-CI (`.ci/run`, empty home folder) @@CI@@.
+CI (`.ci/run`, empty home folder) passed 10 of 10 steps at 6d84047 in
+1,151 s, in a fresh clone.
 
 The run table in `runs/runs.rst` has every run, the failed ones too.
 
