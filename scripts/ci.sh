@@ -53,6 +53,7 @@ corner_moved_fails() {
 step lock_design_bench_mutants_coverage signoff run signoff/murre_tfp.toml --only lock,design,bench,mutants,coverage --out $OUT/function
 step model /usr/bin/python3 -m pytest -q model
 step read_latency env OUT=$OUT/read_latency tests/test_read_latency.sh
+step spef_compare tests/test_spef_compare.sh
 step flow_to_placement make place THREADS=$THREADS
 step early signoff run signoff/murre_tfp.toml --early build/flow/3_place.odb --out $OUT/early
 step floorplan_check openroad -python -no_splash scripts/check_floorplan.py build/flow/2_1_floorplan.odb build/flow/3_place.odb

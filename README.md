@@ -248,7 +248,7 @@ the kit is committed: `make kit` copies the memory library into
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the model's tests, the store read latency check (and its damaged RTL copy, which must fail), the flow through legal placement, `signoff run --early` on the placed database, and the floorplan check (also on two damaged copies, one with the notch corner moved by a site, which must fail) |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the model's tests, the store read latency check (and its damaged RTL copy, which must fail), the SPEF comparison on small cases (a fast file scaled twice must fail), the flow through legal placement, `signoff run --early` on the placed database, and the floorplan check (also on two damaged copies, one with the notch corner moved by a site, which must fail) |
 | `make place` | synthesis to legal placement in `build/flow` |
 | `make flow` | the whole flow to `build/flow/6_final.gds` and the hand-off views in `build/flow/views` |
 | `make signoff` | the whole flow from a clean checkout, the views, `signoff run` in full, the project's own checks and the reports |
@@ -257,6 +257,7 @@ the kit is committed: `make kit` copies the memory library into
 | `make test-checks`, `make test-views` | each own check on the final design and on damaged copies, which must fail |
 | `make bench` | sign-off's bench check alone |
 | `tests/test_read_latency.sh` | the bench on the RTL with the store read latency checker bound in, and on a copy with one more read stage, which must fail |
+| `python3 scripts/spef_compare.py A.spef B.spef --ratio R` | each net's total capacitance in two SPEF files by net name; fails when the files hold different nets or a net is not R times its first value (used to show that the flow's fast SPEF equals the views') |
 | `python3 model/gen_cases.py` | writes the test cases into `tests/cases` |
 
 `THREADS` (1 to 8, default 4) pins the thread count of every OpenROAD step,
