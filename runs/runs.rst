@@ -411,7 +411,7 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - :doc:`r30_clock_tree_on_routed_wire`
    * - R36
      - 2f610a1, tree stage only, trial
-     - in the tree stage's leaf rounds when the session ended
+     - stopped in the tree stage's leaf rounds when its session ended; its build folder held no database afterwards
      -
      -
      -
@@ -419,3 +419,23 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      -
      -
      - :doc:`r30_clock_tree_on_routed_wire`
+   * - R37
+     - f0f5ce4, clean checkout, make signoff
+     - views (5 h 10 min); clk 1.848 to 2.228 ns at slow (spread 0.380), 182 trim buffers, model error 0.144 ns slow / 0.087 fast; sign-off running when recorded
+     - +0.146 (final, flow report)
+     - 0
+     - +0.012 (fast, final)
+     - 0
+     - 0 router violations
+     - 941,015
+     - :doc:`r37_release_1_2`
+   * - R38
+     - 840f562 with the tree wire of R37's rule nets, trial
+     - detailed route; model error −0.076 to +0.222 ns slow, −0.068 to +0.074 fast; clk spread 0.576 ns after extraction
+     - −0.018 (global route)
+     - −0.018
+     - +0.031 (fast, global route)
+     - 0
+     - 0 router violations
+     -
+     - :doc:`r37_release_1_2`

@@ -12,12 +12,14 @@ inside an L-shaped outline. Software reaches it over AXI4-Lite.
 
 **Release 1.2 is in progress; release 1.1 is the signed-off release.**
 Release 1.2 rebuilds the clock trees for the routed wire and recovers the
-power and margin that release 1.1's post-route clock trim cost. Its flow
-and its checks have landed, but no run of the current flow has reached
-its end, so release 1.2 has no sign-off verdict yet
-(see What is closed and what is open). Every figure in the table below is
-release 1.1's, from run R29, and the rows marked release 1.2 give R29's
-figure against the new aims.
+power and margin that release 1.1's post-route clock trim cost. Its
+closing run R37, `make signoff THREADS=8` from a clean checkout of commit
+f0f5ce4 with an empty build folder, reached the end of its views in 5 h
+10 min; its sign-off run had not ended when this README was written, so
+release 1.2 has no verdict yet (see What is closed and what is open and
+`runs/r37_release_1_2.rst`). Every figure in the table below is release
+1.1's, from run R29; the release 1.2 aims as R37 measured them are listed
+under What is closed and what is open.
 
 Release 1.1's closing run R29, `make signoff THREADS=8` from a clean
 checkout of commit 9a14be5 with an empty build folder, built the block
@@ -129,7 +131,7 @@ reports and the project's own checks under make. Release 1.1's database
 nine findings of the release 1.0 reading (RR-1 to RR-9) are closed by the
 tests and runs named in the review table.
 
-Landed for release 1.2 (runs R30 to R36 and R35g, `runs/r30_clock_tree_on_routed_wire.rst`):
+Landed for release 1.2 (runs R30 to R36 and R35g, `runs/r30_clock_tree_on_routed_wire.rst`; R37 and R38, `runs/r37_release_1_2.rst`):
 
 - The clock wire measured on R29's 2,975 routed clock nets
   (`scripts/clock_wire_rc.py`, `flow/clock_wire.tcl`): 0.44 ohm per µm on
@@ -158,48 +160,36 @@ Landed for release 1.2 (runs R30 to R36 and R35g, `runs/r30_clock_tree_on_routed
 
 Open for release 1.2:
 
-- No run of the current flow has reached its end. Trial R31 (the tree
-  before the fanout split) reached detailed route: `clk` at 1.731 to
-  2.191 ns at the slow corner after extraction (latest within 2.3 ns,
-  spread 0.459 against 0.4), SRAM leads 0.703 to 0.868 ns, model error
-  −0.113 to +0.153 ns at slow and −0.035 to +0.236 ns at fast, against
-  0.1 ns, and 31 clock nets planned for trim. Its clock trees came to
-  12.6 mW in the project's own typical-corner estimate (OpenSTA
-  `report_power` with the clocks at full rate), against 17.4 mW for R29
-  by the same estimate and 15.7 mW by sign-off.
-- The ECO rounds stopped on the trunk rule: in R31 the antenna stage's
-  router found 16 `clock_trunk` nets broken (DRT-0206) after the ECO
-  round's router had rerouted parts of them. Since 1d2d340 every ECO round
-  and antenna stage reroutes each rule net whole; on a copy of R31's
-  detailed route the first round and its antenna stage then ended with 0
-  router violations and 0 antenna nets. The later rounds and the final
-  stage have not run with it.
-- The model error is outside 0.1 ns on R31 and follows the number of cells
-  on a register's path, not the scale of the wire (run record).
-- R35, `make signoff THREADS=8` from a clean checkout of b874412 with an
-  empty build folder, started at 07:16 UTC. Its tree stage took 51 min and
-  left three registers 0.64 ns ahead of the mean (spread 0.90 ns at the
-  tree), which the leaf pass of 2f610a1 now delays; R36, a trial of that
-  pass on R29's placement, had not ended when this README was written.
-  R35's global route ended with one gcell over capacity on Metal5, and the
-  run stopped there.
-- The tree stage takes 51 min, against 35 min in R29, most of it in the
-  leaf rounds, which estimate the parasitics again before each delay
-  insertion.
-- R35's rule sat on 460 nets, 211 of them short delay-chain and split nets,
-  and its global route spent over 20 minutes removing overflow and left one
-  gcell over (R31's, with 259 rule nets, took 4 minutes and left none).
-  Since d693d66 the rule goes only on clock nets of 50 µm or more (249 of
-  R35's 460). R35's tree with that filter (R35g) then routed globally with
-  no gcell over capacity, setup +0.040 ns and fast hold +0.036 ns, and its
-  global-route estimate read 0.072 to 0.201 ns later than the tree stage at
-  slow (R31: 0.070 to 0.222 ns, with an extraction 0.11 ns earlier than its
-  global route). No run has detail-routed with the filter.
-- Still to do once a run has ended: `signoff run --record` on that
-  database, `runs/signoff.csv`, `--release`, `make checks` with the new
-  aims, the integration notes' insertion, lead and port reference tables,
-  and tag `v1.2`. Until then the targets check fails on the release 1.2
-  aims, and the sign-off goals for power fail on R29's database.
+- R37 (f0f5ce4, clean `make signoff`, record `runs/r37_release_1_2.rst`)
+  reached its views; its sign-off run, `--record`, `runs/signoff.csv`,
+  `--release`, `make checks`, the integration notes' tables and tag
+  `v1.2` are still to do. The release 1.2 aims on its final database,
+  by `scripts/targets.py` as `make check_targets` runs it:
+  - met: `clk` latest 2.228 ns at slow (earliest 1.848, mean 1.956),
+    spread 0.380 ns, trees apart −0.005 ns slow and +0.005 ns fast, cell
+    area 941,015 µm² (flow report), clock fanout 8 at most, station
+    memory leads 0.600 to 0.923 ns, model error at fast 0.087 ns;
+  - missed: clock cells added after detailed route, 182 trim buffers
+    against 100; model error at slow, worst 0.144 ns against 0.1 (997 of
+    5,552 registers over); mask memory leads 0.693 to 1.058 ns against
+    1.0, at the two latest registers `u_hit.mask_rdata[4]` and `[24]`.
+  - not yet measured: clock and total power (sign-off).
+- The trims and the late mask registers have one cause: the tree stage
+  left `u_hit.mask_rdata[4]` and `[24]` 0.035 ns behind every other
+  register, and each ECO round trims every register more than 0.38 ns
+  ahead of the latest.
+- The model error has had three attempts (R31, R37, R38; run record). The
+  best is R37's. Its cause: the estimator gives every clock net one wire,
+  while the routed rule nets have a fifth less capacitance and, vias
+  counted, half the resistance per µm of the long leaves. R38 built the
+  tree on the rule nets' wire (`scripts/clock_wire_rc.py --tree-rule`):
+  the rule nets then matched, but a 1,461 µm leaf without the rule read
+  0.098 ns more wire delay, and the worst error rose to 0.222 ns. Main's
+  `flow/clock_wire.tcl` stays the fit on R29.
+- The flow's fast SPEF equals the views' on all 69,741 nets of R37 and is
+  0.88 of the extraction (`scripts/spef_compare.py`, run record).
+- The ECO antenna stages reroute every rule net whole and took 71 min
+  of R37's 5 h 10 min.
 
 Runs at a pinned thread count repeat. R28, a clean `make signoff` of
 1c36753 on this machine, repeated R24's clock tree and global route and
@@ -232,8 +222,8 @@ Noticed and left:
 - Sign-off's DRC deck does not check density, and the SRAMs are black
   boxes in DRC and LVS.
 
-CI (`.ci/run`, empty home folder) passed 10 of 10 steps at 31a0353 in
-1,058 s, in a fresh clone.
+CI (`.ci/run`, empty home folder) passed 11 of 11 steps at 539fe9f in
+1,140 s, in a fresh clone.
 
 The run table in `runs/runs.rst` has every run, the failed ones too.
 
