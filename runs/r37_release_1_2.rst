@@ -401,3 +401,27 @@ Tree structure
       14      2      0 / 2        93  2 x sg13g2_buf_8
    rules on the tree: clock_trunk
    leaves 976, sinks per leaf min 1, mean 5.6, max 8
+
+Sign-off of R37
+---------------
+
+``signoff run signoff/murre_tfp.toml --record -j 8 --out
+build/signoff/record`` on R37's database, from a checkout of 840f562 (the
+same flow, views and sign-off inputs as f0f5ce4) with its build folder
+linked to R37's, ran from 14:37 to 15:47 UTC beside the sign-off run of
+``make signoff``. DRC took 4,172 s. It ended::
+
+   PASS  drc          3 of 3 items passed, 4172 s
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail clock_power_mw: 12.624 (at most 12.5)
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL murre_tfp (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: setup +0.146 ns and hold +0.012 ns worst over
+modes and corners, total power 46.868 mW (aim 47.0; R29 49.9), of which
+the clock trees 12.624 mW (aim 12.5; R29 15.7), registers 15.285,
+SRAMs 14.989 and logic 3.970 mW; cell area 941,010 µm²; clock skew
+0.380 ns and clock slew 88.7 ps at typical. The clock power misses its aim
+by 0.124 mW, 1%. The 182 trim buffers of the ECO rounds are part of it.
+The figures it wrote into that checkout's ``runs/signoff.csv`` were not
+committed: the record is to be taken when it is the only open item.

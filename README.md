@@ -15,8 +15,8 @@ Release 1.2 rebuilds the clock trees for the routed wire and recovers the
 power and margin that release 1.1's post-route clock trim cost. Its
 closing run R37, `make signoff THREADS=8` from a clean checkout of commit
 f0f5ce4 with an empty build folder, reached the end of its views in 5 h
-10 min; its sign-off run had not ended when this README was written, so
-release 1.2 has no verdict yet (see What is closed and what is open and
+10 min. Sign-off on its database failed only on the clock power goal
+(12.624 mW against 12.5), so release 1.2 is not signed off (see What is closed and what is open and
 `runs/r37_release_1_2.rst`). Every figure in the table below is release
 1.1's, from run R29; the release 1.2 aims as R37 measured them are listed
 under What is closed and what is open.
@@ -173,7 +173,11 @@ Open for release 1.2:
     against 100; model error at slow, worst 0.144 ns against 0.1 (997 of
     5,552 registers over); mask memory leads 0.693 to 1.058 ns against
     1.0, at the two latest registers `u_hit.mask_rdata[4]` and `[24]`.
-  - not yet measured: clock and total power (sign-off).
+  - sign-off (`signoff run --record` on R37's database, 14:37 to 15:47
+    UTC): every check passed but `goals`, where the clock trees took
+    12.624 mW against 12.5 (R29 15.7); total power 46.868 mW, within
+    47.0 (R29 49.9); setup +0.146 ns, hold +0.012 ns. SIGNOFF FAIL on that
+    goal; its figures were not committed to `runs/signoff.csv`.
 - The trims and the late mask registers have one cause: the tree stage
   left `u_hit.mask_rdata[4]` and `[24]` 0.035 ns behind every other
   register, and each ECO round trims every register more than 0.38 ns
