@@ -219,12 +219,14 @@ Exceptions
      - func
      - a hold check has no meaning for an asynchronous input
 
-In ``func`` the resets reach the clear pins of ``u_core_reset`` and the first
-stages of ``u_core_reset_axi`` and ``u_axi_reset``. Each reset also carries an
-input delay of 0 against the clock of its synchronizers. The bound replaces
-every setup check from it, so the delay has no effect on timing. Without it the
-timer would list the first stages of the two synchronously asserted
-synchronizers as unconstrained endpoints, since a maximum delay alone does not
+In ``func`` each reset reaches only the first stage of a synchronizer that
+asserts it at ``axi_aclk`` edges: ``rst_n`` that of ``u_core_reset_axi`` and
+``axi_aresetn`` that of ``u_axi_reset``. ``u_core_reset``, on ``clk``, is
+cleared by the output of ``u_core_reset_axi``, not by the port. ``rst_n``
+carries an input delay of 0 against ``clk`` and ``axi_aresetn`` one against
+``axi_aclk``. The bound replaces every setup check from the ports, so the
+delays have no effect on timing. Without them the timer would list the two
+first stages as unconstrained endpoints, since a maximum delay alone does not
 count as a constraint there.
 
 There is no multicycle path, no false path inside one clock and no clock

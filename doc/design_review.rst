@@ -42,9 +42,9 @@ sign-off runs are named by their make target and record in ``runs/``.
      - At pair width 2 a four-proton frame took 52 cycles in the back end,
        so a sustained stream filled the store and frame_cycles exceeded 48.
      - Two sets of row registers overlap the next station's reads with the
-       current passes. With the two-pass choice (R2-4) a station takes
-       2·P + 3 cycles: 44 a frame at width 4, 76 at width 2, so width 2 is
-       not eligible.
+       current passes. With the two-pass choice (R2-4) a station with P of
+       at least 2 takes 2·P + 3 cycles: 44 a four-proton frame at width 4,
+       76 at width 2, so width 2 is not eligible.
      - ``test=workload`` prints frame_cycles and lost_frames. The width
        choice is recorded in ``runs/``.
    * - DR-4
@@ -191,8 +191,9 @@ sign-off runs are named by their make target and record in ``runs/``.
        last pair, so up to 64 candidates had to be stored and ranked in two
        cycles.
      - Two passes over the pairs: the first counts use, the second keeps
-       one candidate a pair and a running best four. A station takes
-       2·P + 3 cycles: 44 a four-proton frame at width 4, latency 37.
+       one candidate a pair and a running best four. A station with P of at
+       least 2 takes 2·P + 3 cycles: 44 a four-proton frame at width 4,
+       latency 37.
      - ``test=ghost``, ``test=random`` against the model, and
        ``test=workload`` for the cycle figures.
 

@@ -249,7 +249,10 @@ The store holds 64 frame slots. A slot is taken when segment 0 of a frame
 passes the store's write stage, and freed when the matcher has read station
 3 of the frame or when the frame is aborted. When segment 0 finds no free
 slot, the whole frame is dropped: ``frame_lost`` is 1 for one cycle and
-LOST_FRAMES counts one. ``busy`` is 1 while all 64 slots are held.
+LOST_FRAMES counts one. ``busy`` is 1 while all 64 slots are held. Counting
+the edge that accepts segment 0 as edge 0, ``frame_lost`` is 1 after edge 6
+for a dropped frame, and ``busy`` rises after edge 6 of the frame that takes
+the last slot.
 
 Frames are matched in the order in which they took their slots.
 
@@ -384,9 +387,10 @@ lost.
 Registers
 ---------
 
-Every register is 32 bits wide at a word address. Bits not listed read 0
-and ignore writes. A write honours ``s_axi_wstrb`` byte by byte, except that
-any write to a counter clears it.
+Every register is 32 bits wide at a word address. Address bits 1:0 are
+ignored, so an access acts on the word that contains its address. Bits not
+listed read 0 and ignore writes. A write honours ``s_axi_wstrb`` byte by
+byte, except that any write to a counter clears it.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +481,8 @@ any write to a counter clears it.
      - TRACKS
      - RC
      - 0
-     - bits 15:0, track records sent
+     - bits 15:0, track records sent, counted at the edge at which the
+       receiver takes the record
    * - 0x400–0x7FC
      - MASK
      - RW
@@ -508,8 +513,10 @@ The engine serves one transaction at a time. It accepts a write address and
 write data independently, in either order, and performs the write once it
 holds both. When it is idle and holds both parts of a write, the write is
 served before any read. ``s_axi_arready`` is 1 only while the engine is idle
-and holds neither part of a write. Every accepted write gets exactly one B
-response and every accepted read exactly one R response. ``s_axi_rdata`` and
+and holds neither part of a write. The engine is idle when it holds no
+transaction, a response that waits for its ready included. Every accepted
+write gets exactly one B response and every accepted read exactly one R
+response. ``s_axi_rdata`` and
 ``s_axi_rresp`` are 0 while ``s_axi_rvalid`` is 0, and ``s_axi_bresp`` is 0
 while ``s_axi_bvalid`` is 0.
 
@@ -544,9 +551,12 @@ Requests that meet
        counter reads 1.
    * - configuration write while frames are in flight
      - The new value applies within two ``clk`` cycles. Which of the frames
-       then in flight see it is not specified. Software changes
-       configuration while no frame is in flight, and every frame that
-       starts after the write response sees the new value.
+       then in flight see it is not specified: a frame in flight can use the
+       old value in some of its steps and the new one in others, so only the
+       format of its records is specified. Software changes configuration
+       while no frame is in flight, and every frame whose segment 0 is
+       accepted after the ``axi_aclk`` edge at which BVALID rises sees the
+       new value.
    * - STATUS.CORE_RESET write against a core reset
      - The reset wins and the bit reads 1.
    * - read and write on one register
@@ -576,10 +586,16 @@ cycles.
        STATUS.CORE_RESET. ``hit_ready``, ``trk_valid``, ``busy`` and
        ``frame_lost`` are 0 from that edge. A transaction that the engine
        had accepted and not answered is answered with SLVERR: a write is not
-       performed, a read returns 0. The core leaves reset two ``axi_aclk``
-       edges and two ``clk`` edges after ``rst_n`` rises, the mask SRAMs are
-       then cleared by a sweep of 64 cycles, and ``hit_ready`` rises. The
-       engine accepts new transactions once the sweep is done.
+       performed, a read returns 0. A write of which only one part had been
+       accepted is also answered with SLVERR, when its other part comes, and
+       is not performed. The core leaves reset two ``axi_aclk`` edges and two
+       ``clk`` edges after ``rst_n`` rises, the mask SRAMs are then cleared by
+       a sweep of 64 cycles, and ``hit_ready`` is 1 after the 64th ``clk``
+       edge after the core leaves reset (the same in test mode). The engine
+       accepts new transactions once the sweep is done: counting the ``clk``
+       edge after which ``hit_ready`` is 1 as edge 0, AWREADY, WREADY and
+       ARREADY are 1 after edge 6 (the third ``axi_aclk`` edge), so a waiting
+       request is accepted at edge 8.
    * - ``axi_aresetn``
      - Returns the AXI engine to idle, with every ready and valid output 0,
        two ``axi_aclk`` edges after the assertion. Its outputs change only
@@ -605,17 +621,23 @@ Segment 47 to first record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Count edges from the edge that accepts segment 47 (edge 0). For a frame with
-*nx* x clusters and *nu* u clusters in station 3, and an empty store, the
-matcher's pass length is *P* = *nx* · ⌈*nu* / ``PAIR_WIDTH``⌉ and the first
-record of the frame is on ``trk_data`` with ``trk_valid`` = 1 after edge
-29 + 2·*P*, provided the track builder is idle and ``trk_ready`` is 1. For
+*nx* x clusters and *nu* u clusters in station 3, each of stations 0 to 2
+with its 2·*P* + 3 ≤ 12, and an empty store (no earlier frame left in the
+store or in the matcher when the frame's segment 0 is accepted), the matcher's
+pass length is *P* = *nx* · ⌈*nu* / ``PAIR_WIDTH``⌉ and the first record of
+the frame is on ``trk_data`` with ``trk_valid`` = 1 after edge 29 + 2·*P*,
+provided the track builder is idle and ``trk_ready`` is 1. For
 four protons (*nx* = *nu* = 4) at ``PAIR_WIDTH`` = 4 this is 37 cycles,
 against the frozen bound of 48.
 
 Back-end rate
 ~~~~~~~~~~~~~
 
-The matcher takes 2·*P* + 3 cycles for a station whose rows are written, so
-a four-proton frame takes 4 · (2·*P* + 3) cycles, 44 at ``PAIR_WIDTH`` = 4.
+The matcher takes 2·*P* + 3 cycles for a station whose rows are written and
+whose *P* is at least 2, and up to 5 cycles (6 for station 0, which also
+reads its header row) when *P* is 0 or 1. Each read that a store write
+delays can add one cycle to such a station; the store writes a station's
+SRAMs four times a frame (three rows and the header). A four-proton frame
+takes 4 · (2·*P* + 3) cycles, 44 at ``PAIR_WIDTH`` = 4.
 While a filled store drains with ``trk_ready`` at 1, last records of
 successive four-proton frames leave 44 cycles apart.

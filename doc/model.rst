@@ -71,7 +71,8 @@ functions of ``PAIR_WIDTH``:
      - 29 + 2·*P*, station 3
      - 45, 45, 37
    * - ``frame_cycles``
-     - sum over stations of 2·*P* + 3
+     - sum over stations of 2·*P* + 3, for frames whose stations all have
+       *P* of at least 2, every four-proton figure here included
      - 76, 76, 44
 
 *nx* and *nu* are the numbers of x and u clusters stored for the station.

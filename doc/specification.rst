@@ -37,7 +37,8 @@ Units
    * - ``tfp_stereo_matcher``
      - use counts, ``PAIR_WIDTH`` x-u pairs a cycle against all eight v
        clusters, choice of four space points per station
-     - 2·P + 3 a station
+     - 2·P + 3 a station with P ≥ 2; up to 5 (6 for station 0) with P of
+       0 or 1, plus one for each read that a store write delays
    * - ``tfp_track_builder``
      - entry and exit tracks under angular gates, entry-exit matching on
        projected position and scattering angle, one-to-one resolution,
@@ -107,8 +108,15 @@ For segment 47 of a frame the sum is 1 + 4 + 2 + 9 + 2·P + 13 = 29 + 2·P
 edges, 37 for four protons at ``PAIR_WIDTH`` = 4.
 
 The matcher holds two sets of row registers, so the next station's reads
-overlap the current station's passes. A station then takes 2·P pass cycles,
-two to select its points and one to turn round.
+overlap the current station's passes. A station with P of at least 2 then
+takes 2·P pass cycles, two to select its points and one to turn round. A
+station with P of 0 or 1 takes up to 5 cycles (6 for station 0, which also
+reads its header row): the rows of the station after next are read into the
+set that a station frees when its points are selected, and those reads take
+three grants (four for station 0) and then the three-cycle store read. A
+read that a store write to the same station refuses adds one cycle to such a
+station; the store writes a station's SRAMs four times a frame (three rows
+and the header).
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~

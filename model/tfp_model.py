@@ -455,7 +455,11 @@ def station_cycles(nx, nu, pair_width):
 
 
 def frame_cycles(counts, pair_width):
-    """Back-end cycles of one frame from its stations' (nx, nu) cluster counts."""
+    """Back-end cycles of one frame from its stations' (nx, nu) cluster counts.
+
+    Exact for frames whose stations all have a pass length of at least 2; a
+    station of pass length 0 or 1 takes up to 5 cycles (6 for station 0).
+    """
     return sum(station_cycles(nx, nu, pair_width) for nx, nu in counts)
 
 
