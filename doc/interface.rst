@@ -636,8 +636,10 @@ Back-end rate
 The matcher takes 2·*P* + 3 cycles for a station whose rows are written and
 whose *P* is at least 2, and up to 5 cycles (6 for station 0, which also
 reads its header row) when *P* is 0 or 1. Each read that a store write
-delays can add one cycle to such a station; the store writes a station's
-SRAMs four times a frame (three rows and the header). A four-proton frame
-takes 4 · (2·*P* + 3) cycles, 44 at ``PAIR_WIDTH`` = 4.
+delays can add one cycle to a station, up to the larger of 2·*P* + 3 and 9
+cycles (10 for station 0): the store writes a station's SRAMs four times in
+a whole frame (its three rows and its header), so with whole frames at the
+input no station takes longer. A four-proton frame takes 4 · (2·*P* + 3)
+cycles, 44 at ``PAIR_WIDTH`` = 4.
 While a filled store drains with ``trk_ready`` at 1, last records of
 successive four-proton frames leave 44 cycles apart.

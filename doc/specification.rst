@@ -114,9 +114,10 @@ station with P of 0 or 1 takes up to 5 cycles (6 for station 0, which also
 reads its header row): the rows of the station after next are read into the
 set that a station frees when its points are selected, and those reads take
 three grants (four for station 0) and then the three-cycle store read. A
-read that a store write to the same station refuses adds one cycle to such a
-station; the store writes a station's SRAMs four times a frame (three rows
-and the header).
+read that a store write to the same station refuses can add one cycle to a
+station, up to the larger of 2·P + 3 and 9 cycles (10 for station 0): the
+store writes a station's SRAMs four times in a whole frame (its three rows
+and its header), so with whole frames at the input no station takes longer.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
