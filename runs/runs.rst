@@ -439,3 +439,23 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - 0 router violations
      -
      - :doc:`r37_release_1_2`
+   * - R39
+     - 2f8ea31 (stages through detailed route from 6feb59a, inputs unchanged), make signoff; reverted on main by 456811c
+     - views (1 h 56 min on a faster machine); one delay buffer taken out, 73 clock cells after detailed route, clk 1.811 to 2.189 ns (spread 0.378); clock power 12.434 mW, total 46.684 mW; sign-off FAIL on record alone (power moved); model error 0.137 ns slow / 0.087 fast
+     - +0.146 (sign-off)
+     - 0
+     - +0.014 (fast, sign-off)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 939,371
+     - :doc:`r39_eco_delay_removal`
+   * - R40
+     - 6feb59a with the rule on leaves of 500 µm or more and the tree on the rule nets' wire, trial
+     - detailed route; clk spread 0.538 ns after extraction; model error 0.184 ns slow / 0.116 fast
+     - −0.561 (global route)
+     - −0.561
+     - +0.034 (fast, global route)
+     - 0
+     - 0 router violations
+     -
+     - :doc:`r39_eco_delay_removal`

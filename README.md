@@ -16,8 +16,11 @@ power and margin that release 1.1's post-route clock trim cost. Its
 closing run R37, `make signoff THREADS=8` from a clean checkout of commit
 f0f5ce4 with an empty build folder, reached the end of its views in 5 h
 10 min. Sign-off on its database failed only on the clock power goal
-(12.624 mW against 12.5), so release 1.2 is not signed off (see What is closed and what is open and
-`runs/r37_release_1_2.rst`). Every figure in the table below is release
+(12.624 mW against 12.5), so release 1.2 is not signed off (see What is
+closed and what is open and `runs/r37_release_1_2.rst`). R39 ran R37's
+database on from detailed route with an ECO change that is not on main,
+and met every release 1.2 aim but the model error at slow
+(`runs/r39_eco_delay_removal.rst`). Every figure in the table below is release
 1.1's, from run R29; the release 1.2 aims as R37 measured them are listed
 under What is closed and what is open.
 
@@ -182,9 +185,20 @@ Open for release 1.2:
   left `u_hit.mask_rdata[4]` and `[24]` 0.035 ns behind every other
   register, and each ECO round trims every register more than 0.38 ns
   ahead of the latest.
-- The model error has had three attempts (R31, R37, R38; run record). The
-  best is R37's. Its cause: the estimator gives every clock net one wire,
-  while the routed rule nets have a fifth less capacitance and, vias
+- R39 (`runs/r39_eco_delay_removal.rst`) ran R37's database on from
+  detailed route with commit 2f8ea31, whose ECO rounds take out the
+  flow's own delay buffer ahead of such registers (`clk_trim_190`). It met
+  every release 1.2 aim but the model error at slow: 73 clock cells after
+  detailed route, clk 1.811 to 2.189 ns (spread 0.378), mask memory leads
+  0.651 to 0.940 ns, clock power 12.434 mW and total power 46.684 mW in
+  its sign-off run, which failed only on `record` (the moved power
+  figure); model error 0.137 ns slow, 0.087 ns fast. `--record` and
+  `--release` were not run on it, and 456811c takes 2f8ea31 out of main
+  again, so main's flow is still R37's.
+- The model error has had four attempts (R31, R37, R38, R40; run
+  records). The best is R39's 0.137 ns on R37's tree; R40, the rule also
+  on leaves of 500 µm or more, read 0.184 ns slow and 0.116 ns fast.
+  The cause: the estimator gives every clock net one wire, while the routed rule nets have a fifth less capacitance and, vias
   counted, half the resistance per µm of the long leaves. R38 built the
   tree on the rule nets' wire (`scripts/clock_wire_rc.py --tree-rule`):
   the rule nets then matched, but a 1,461 µm leaf without the rule read
