@@ -17,8 +17,9 @@ closing run R37, `make signoff THREADS=8` from a clean checkout of commit
 f0f5ce4 with an empty build folder, reached the end of its views in 5 h
 10 min. Sign-off on its database failed only on the clock power goal
 (12.624 mW against 12.5), so release 1.2 is not signed off (see What is
-closed and what is open and `runs/r37_release_1_2.rst`). R39 ran R37's
-database on from detailed route with an ECO change that is not on main,
+closed and what is open and `runs/r37_release_1_2.rst`). R39 rebuilt R37's stages through detailed
+route, with the same figures, and ran on with an ECO change that is not on
+main,
 and met every release 1.2 aim but the model error at slow
 (`runs/r39_eco_delay_removal.rst`). Every figure in the table below is release
 1.1's, from run R29; the release 1.2 aims as R37 measured them are listed
@@ -185,8 +186,8 @@ Open for release 1.2:
   left `u_hit.mask_rdata[4]` and `[24]` 0.035 ns behind every other
   register, and each ECO round trims every register more than 0.38 ns
   ahead of the latest.
-- R39 (`runs/r39_eco_delay_removal.rst`) ran R37's database on from
-  detailed route with commit 2f8ea31, whose ECO rounds take out the
+- R39 (`runs/r39_eco_delay_removal.rst`) rebuilt R37's stages through
+  detailed route and ran on with commit 2f8ea31, whose ECO rounds take out the
   flow's own delay buffer ahead of such registers (`clk_trim_190`). It met
   every release 1.2 aim but the model error at slow: 73 clock cells after
   detailed route, clk 1.811 to 2.189 ns (spread 0.378), mask memory leads
