@@ -241,8 +241,9 @@ Noticed and left:
 - Sign-off's DRC deck does not check density, and the SRAMs are black
   boxes in DRC and LVS.
 
-CI (`.ci/run`, empty home folder) passed 11 of 11 steps at 539fe9f in
-1,140 s, in a fresh clone.
+CI (`.ci/run`, empty home folder) passed 11 of 11 steps at cebfa9b in
+504 s, in a fresh clone, on the machine of R39 (539fe9f took 1,140 s on the
+earlier one).
 
 The run table in `runs/runs.rst` has every run, the failed ones too.
 
