@@ -47,6 +47,29 @@ proc centre_of {iterms} {
   return [list [expr {$x / $scale}] [expr {$y / $scale}]]
 }
 
+# the flow's own delay buffers that the same extraction found ahead of registers alone behind all
+# others (see eco_extract.tcl); each feeds only buffers, so no register changes its clock net
+set untrim_plan $flow/${input}_clock_untrim.txt
+if {![file exists $untrim_plan]} {
+  error "no clock delay removal plan $untrim_plan"
+}
+set untrimmed 0
+foreach inst_name [split [string trim [exec cat $untrim_plan]] \n] {
+  if {$inst_name eq ""} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "clock delay removal: no instance $inst_name"
+  }
+  remove_buffers $inst_name
+  if {[$block findInst $inst_name] ne "NULL"} {
+    error "clock delay removal: $inst_name is still there"
+  }
+  incr untrimmed
+}
+puts "eco: $untrimmed clock delay buffers taken out"
+
 # clock trim planned from the extraction of this round's input
 # A last resort since the tree is built on the routed wire: each buffer here counts against the
 # block's aim of at most 100 clock buffers added after detailed routing.

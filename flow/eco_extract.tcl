@@ -26,15 +26,124 @@ write_spef $flow/eco_fast.spef
 # where it overshoots: rounded down, a net that lay less than one buf_4 from its aim stayed where
 # it was, and run R21 ended with a spread of 0.46 ns.
 read_spef -corner slow $flow/eco_slow.spef
+proc rise_arrival_slow {pin_name} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
+  return [dict get $arrivals clk slow]
+}
 set ::clock_tree_built 1
 read_constraints 0
 lassign [::clock_arrival::measure clk] name pins means
-set leaves {}
-set register_net {}
+set arrival {}
+set register_leaf {}
 dict for {pin corners} $pins {
   set net [[sta::sta_to_db_pin $pin] getNet]
-  dict lappend leaves [$net getName] [dict get $corners slow]
-  dict set register_net [get_full_name $pin] [list [$net getName] [dict get $corners slow]]
+  dict set arrival [get_full_name $pin] [dict get $corners slow]
+  dict set register_leaf [get_full_name $pin] [$net getName]
+}
+
+# delay buffers of the flow's own taken out ahead of registers that lie alone behind all others
+# Run R37's tree stage left u_hit.mask_rdata[4] and [24] behind its delay chain clk_trim_186 to
+# clk_trim_190; after extraction they were 0.035 ns behind every other register (2.231 ns against
+# 2.196), and the first round trimmed every clock net more than 0.38 ns ahead of them (176 nets).
+# A delay buffer that the flow inserted (clk_trim_*, clk_*_trim_*) and that feeds only buffers comes
+# out when the registers behind it are the latest by at least 0.02 ns, and only if none of them then
+# lies more than 0.30 ns ahead of the new latest register. The lowest such buffer on the latest
+# register's path is taken, so that the fewest registers move, and the search repeats on the
+# arrivals less the buffer's measured delay, at most eight times.
+proc clock_path_buffers {net_name} {
+  set path {}
+  set net [[ord::get_db_block] findNet $net_name]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend path $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $path
+}
+proc feeds_buffers_only {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set leaf_path {}
+set below {}
+foreach leaf [lsort -unique [dict values $register_leaf]] {
+  set path [clock_path_buffers $leaf]
+  dict set leaf_path $leaf [lmap inst $path {$inst getName}]
+  foreach inst $path {
+    dict lappend below [$inst getName] $leaf
+  }
+}
+set untrim [open $flow/${input}_clock_untrim.txt w]
+set untrimmed {}
+set untrim_sum 0.0
+for {set count 0} {$count < 8} {incr count} {
+  set last ""
+  dict for {register time} $arrival {
+    if {$last eq "" || $time > [dict get $arrival $last]} {
+      set last $register
+    }
+  }
+  set latest [dict get $arrival $last]
+  set chosen ""
+  foreach inst_name [dict get $leaf_path [dict get $register_leaf $last]] {
+    if {$inst_name in $untrimmed || !([string match clk_trim_* $inst_name] || [string match clk_*_trim_* $inst_name])} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {![feeds_buffers_only $inst]} {
+      continue
+    }
+    set leaves_below [dict get $below $inst_name]
+    set others 0.0
+    set group_min 1.0
+    dict for {register time} $arrival {
+      if {[dict get $register_leaf $register] in $leaves_below} {
+        set group_min [expr {min($group_min, $time)}]
+      } else {
+        set others [expr {max($others, $time)}]
+      }
+    }
+    set delay [expr {[rise_arrival_slow $inst_name/X] - [rise_arrival_slow $inst_name/A]}]
+    set new_latest [expr {max($others, $latest - $delay)}]
+    if {$latest - $others >= 0.02e-9 && $group_min - $delay >= $new_latest - 0.30e-9} {
+      set chosen $inst_name
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    break
+  }
+  lappend untrimmed $chosen
+  puts $untrim $chosen
+  dict for {register time} $arrival {
+    if {[dict get $register_leaf $register] in $leaves_below} {
+      dict set arrival $register [expr {$time - $delay}]
+      set untrim_sum [expr {$untrim_sum + $delay}]
+    }
+  }
+  puts [format "clock delay buffer %s out: %d clock nets %.3f ns earlier, latest register %.3f ns" $chosen \
+    [llength $leaves_below] [expr {$delay * 1e9}] [expr {$new_latest * 1e9}]]
+}
+close $untrim
+puts "[llength $untrimmed] clock delay buffers to take out"
+
+set leaves {}
+set register_net {}
+dict for {register time} $arrival {
+  dict lappend leaves [dict get $register_leaf $register] $time
+  dict set register_net $register [list [dict get $register_leaf $register] $time]
 }
 set all [concat {*}[dict values $leaves]]
 set latest [tcl::mathfunc::max {*}$all]
@@ -80,7 +189,7 @@ dict for {register entry} $register_net {
     set added [expr {$added + [dict get $trim_delay $net_name]}]
   }
 }
-set clk_mean [expr {[dict get $means slow] + $added / [dict size $register_net]}]
+set clk_mean [expr {[dict get $means slow] + ($added - $untrim_sum) / [dict size $register_net]}]
 set apart [expr {[dict get $axi_means slow] - $clk_mean}]
 set axi_buffers [expr {$apart < -0.05e-9 ? round(-$apart / 0.11e-9) : 0}]
 set plan [open $flow/${input}_axi_delay.txt w]
