@@ -488,6 +488,59 @@ The store write against a matcher read on one station is the fourth check of
 Aborts against a busy back end. It cannot be seen alone at the ports, so it
 is judged by the records.
 
+Reset assertion bench
+---------------------
+
+The top-level bench judges the outputs in reset from the second
+``axi_aclk`` edge after a reset falls. The bench ``murre_tfp_reset_tb``
+(``tests/murre_tfp_reset_tb.sv``) judges them between the assertion and that
+edge, by the Interface, Resets: the AXI engine drops its ready outputs at the
+second ``axi_aclk`` edge after ``rst_n`` or ``axi_aresetn`` falls, the core
+enters reset at the same edge for ``rst_n``, and the engine's outputs change
+only at ``axi_aclk`` edges. Like the top-level bench it drives the ports
+only, instantiates the design once as ``dut`` and writes no files.
+
+Each run asserts one reset twelve times: at 0.1, 0.3, 0.5, 0.6, 0.8 and
+0.95 of an ``axi_aclk`` period after a rising edge of ``axi_aclk`` (0.5 is
+the ``clk`` edge between), first with the engine idle and then with a write
+response left waiting (BREADY at 0). The reset stays low for six
+``axi_aclk`` cycles. The run fails when
+
+- an AXI output (a ready, BVALID, BRESP, RVALID, RRESP or RDATA) changes at
+  any time other than an ``axi_aclk`` rising edge, or ``hit_ready``,
+  ``trk_valid``, ``busy`` or ``frame_lost`` at any time other than a
+  ``clk`` rising edge, from the end of the power-on reset to the end of the
+  run;
+- at a ``clk`` edge before the second ``axi_aclk`` edge, the AXI ready
+  outputs, BVALID or ``hit_ready`` differ from their values when the reset
+  fell (AW, W and AR ready must be 1 then with the engine idle, BVALID must be
+  1 with a response waiting);
+- after the second ``axi_aclk`` edge, the ready outputs are not 0, and for
+  ``axi_aresetn`` BVALID and RVALID, for ``rst_n`` ``hit_ready``,
+  ``trk_valid``, ``busy`` and ``frame_lost``;
+- the block is not ready again (``hit_ready`` and the three AXI readies at
+  1) within 356 ``clk`` cycles of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Runs
+     - Where
+   * - ``+test=axi_reset``, ``+test=core_reset``
+     - ``[[extra_bench]]`` of the sign-off configuration, so the coverage
+       and mutant checks run them (a release judges the top-level bench
+       alone); ``tests/test_reset_bench.sh`` in CI
+   * - the same runs on a copy whose reset synchronizer asserts
+       synchronously where it should assert asynchronously and the other
+       way round (``tests/cases/reset_sync_assert_inverted.patch``)
+     - the ``[[fault]]`` ``reset_sync_assert_inverted`` of the sign-off
+       configuration, in CI: ``tests/test_reset_bench.sh`` must fail with
+       ``FAIL  test=axi_reset``
+
+Neither run looks at the release, which the top-level bench times, nor at
+test mode, where each synchronizer passes its reset straight through.
+
 Coverage and mutants
 --------------------
 

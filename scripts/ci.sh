@@ -50,7 +50,9 @@ corner_moved_fails() {
     grep -q "^1 failed" $OUT/corner_moved.txt
 }
 
-step lock_design_bench_mutants_coverage signoff run signoff/murre_tfp.toml --only lock,design,bench,mutants,coverage --out $OUT/function
+step lock_design_bench_mutants_coverage_faults signoff run signoff/murre_tfp.toml --only lock,design,bench,mutants,coverage,faults \
+  --out $OUT/function
+step reset_bench env OUT=$OUT/reset_bench tests/test_reset_bench.sh
 step model /usr/bin/python3 -m pytest -q model
 step read_latency env OUT=$OUT/read_latency tests/test_read_latency.sh
 step spef_compare tests/test_spef_compare.sh

@@ -69,6 +69,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after floorplan and stitched after placement, and scan_out is tied low in the RTL"
 
+# Reset assertion at the ports, between clock edges: the AXI engine's outputs change only at
+# axi_aclk edges and hold until the second edge after either reset falls; hit_ready holds until the
+# second axi_aclk edge after rst_n falls (interface, Resets). The locked bench asserts the resets
+# but judges the outputs only from the second edge on.
+[[extra_bench]]
+top = "murre_tfp_reset_tb"
+files = ["tests/murre_tfp_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=axi_reset", "+test=core_reset"]
+
 [power]
 workload = "test=workload"
 
@@ -86,3 +96,11 @@ max = 12.5
 [[goal]]
 figure = "cell_area_um2"
 max = 958241
+
+# the reset bench, seen to fail on a reset synchronizer whose assertion is inverted, which the
+# locked bench lets pass
+[[fault]]
+name = "reset_sync_assert_inverted"
+patch = "tests/cases/reset_sync_assert_inverted.patch"
+command = "tests/test_reset_bench.sh"
+says = "FAIL  test=axi_reset"

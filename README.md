@@ -258,7 +258,7 @@ the kit is committed: `make kit` copies the memory library into
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the model's tests, the store read latency check (and its damaged RTL copy, which must fail), the SPEF comparison on small cases (a fast file scaled twice must fail), the flow through legal placement, `signoff run --early` on the placed database, and the floorplan check (also on two damaged copies, one with the notch corner moved by a site, which must fail) |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant, coverage and faults checks (the faults check plants an inverted reset synchronizer assertion, which the reset bench must catch), the reset assertion bench, the model's tests, the store read latency check (and its damaged RTL copy, which must fail), the SPEF comparison on small cases (a fast file scaled twice must fail), the flow through legal placement, `signoff run --early` on the placed database, and the floorplan check (also on two damaged copies, one with the notch corner moved by a site, which must fail) |
 | `make place` | synthesis to legal placement in `build/flow` |
 | `make flow` | the whole flow to `build/flow/6_final.gds` and the hand-off views in `build/flow/views` |
 | `make signoff` | the whole flow from a clean checkout, the views, `signoff run` in full, the project's own checks and the reports |
@@ -267,6 +267,7 @@ the kit is committed: `make kit` copies the memory library into
 | `make test-checks`, `make test-views` | each own check on the final design and on damaged copies, which must fail |
 | `make bench` | sign-off's bench check alone |
 | `tests/test_read_latency.sh` | the bench on the RTL with the store read latency checker bound in, and on a copy with one more read stage, which must fail |
+| `tests/test_reset_bench.sh` | the reset assertion bench `tests/murre_tfp_reset_tb.sv` (the sign-off configuration's extra bench) on the RTL: outputs between a reset's fall and the second `axi_aclk` edge |
 | `python3 scripts/spef_compare.py A.spef B.spef --ratio R` | each net's total capacitance in two SPEF files by net name; fails when the files hold different nets or a net is not R times its first value (used to show that the flow's fast SPEF equals the views') |
 | `python3 model/gen_cases.py` | writes the test cases into `tests/cases` |
 
@@ -290,7 +291,7 @@ and input hold misses, final (fill and extraction), GDS, views.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and the store read latency checker |
 | `model/` | the Python reference model and the case generator |
-| `tests/` | generated cases, hand-written inputs of the own checks, and the scripts that damage inputs |
+| `tests/` | generated cases, hand-written inputs of the own checks, the reset assertion bench, and the scripts that damage inputs |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/`, `scripts/` | the OpenROAD and Yosys stages, the kit set-up and the project's checks |
 | `signoff/` | sign-off configuration, locked limits, the feed points and the pending list |
