@@ -459,3 +459,13 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      - 0 router violations
      -
      - :doc:`r39_eco_delay_removal`
+   * - R41
+     - 4cd6bbc, clean make signoff; ``--record`` from 83b7e5b
+     - views (1 h 52 min); every stage after placement as R39; clock power 12.434 mW, total 46.684 mW; sign-off inside make FAIL on record alone (release 1.1's figures recorded), ``--record`` SIGNOFF PASS (30 passed); targets miss the slow model error, 0.137 ns
+     - +0.146 (sign-off)
+     - 0
+     - +0.014 (fast, sign-off)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 939,371
+     - :doc:`r41_clean_signoff`

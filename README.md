@@ -12,18 +12,20 @@ inside an L-shaped outline. Software reaches it over AXI4-Lite.
 
 **Release 1.2 is in progress; release 1.1 is the signed-off release.**
 Release 1.2 rebuilds the clock trees for the routed wire and recovers the
-power and margin that release 1.1's post-route clock trim cost. Its
-closing run R37, `make signoff THREADS=8` from a clean checkout of commit
-f0f5ce4 with an empty build folder, reached the end of its views in 5 h
-10 min. Sign-off on its database failed only on the clock power goal
-(12.624 mW against 12.5), so release 1.2 is not signed off (see What is
-closed and what is open and `runs/r37_release_1_2.rst`). R39 rebuilt R37's stages through detailed
-route, with the same figures, and ran on with an ECO change that is not on
-main,
-and met every release 1.2 aim but the model error at slow
-(`runs/r39_eco_delay_removal.rst`). Every figure in the table below is release
-1.1's, from run R29; the release 1.2 aims as R37 measured them are listed
-under What is closed and what is open.
+power and margin that release 1.1's post-route clock trim cost. Run R41,
+`make signoff THREADS=8` from a clean checkout of commit 4cd6bbc with an
+empty build folder, reached the end of its views in 1 h 52 min and ended
+in 2 h 29 min. `signoff run --record` on its database ended `SIGNOFF PASS
+murre_tfp: 30 passed; not applicable: frozen, rebuilt, levels, record`
+(clock trees 12.434 mW against the goal of 12.5, total power 46.684 mW),
+and `runs/signoff.csv` holds its figures since commit 7977851. The
+targets check of `make checks` misses one aim, the tree stage's model
+error at the slow corner (0.137 ns against 0.1), which
+`signoff/pending` lists; so `make signoff` still exits 1. `--release` has
+not been run for release 1.2 and there is no tag `v1.2` (see What is
+closed and what is open and `runs/r41_clean_signoff.rst`). Every figure
+in the table below is release 1.1's, from run R29; release 1.2's figures
+are under What is closed and what is open.
 
 Release 1.1's closing run R29, `make signoff THREADS=8` from a clean
 checkout of commit 9a14be5 with an empty build folder, built the block
@@ -133,9 +135,13 @@ and `shift`, the whole flow from synthesis to GDS with the hand-off views,
 reports and the project's own checks under make. Release 1.1's database
 (R29) passes every check of the sign-off tool with the release bars. The
 nine findings of the release 1.0 reading (RR-1 to RR-9) are closed by the
-tests and runs named in the review table.
+tests and runs named in the review table. The reset assertion bench
+(`tests/murre_tfp_reset_tb.sv`, the sign-off configuration's extra bench)
+judges the outputs between a reset's fall and the second `axi_aclk` edge,
+which the locked bench leaves out, and sign-off's faults check requires it
+to fail on a reset synchronizer whose assertion is inverted.
 
-Landed for release 1.2 (runs R30 to R36 and R35g, `runs/r30_clock_tree_on_routed_wire.rst`; R37 and R38, `runs/r37_release_1_2.rst`):
+Landed for release 1.2 (runs R30 to R36 and R35g, `runs/r30_clock_tree_on_routed_wire.rst`; R37 and R38, `runs/r37_release_1_2.rst`; R39 and R40, `runs/r39_eco_delay_removal.rst`; R41, `runs/r41_clean_signoff.rst`):
 
 - The clock wire measured on R29's 2,975 routed clock nets
   (`scripts/clock_wire_rc.py`, `flow/clock_wire.tcl`): 0.44 ohm per µm on
@@ -161,43 +167,37 @@ Landed for release 1.2 (runs R30 to R36 and R35g, `runs/r30_clock_tree_on_routed
   last resort, from 0.38 ns ahead of the latest register.
 - The tree table and picture (`flow/clock_tree.py`) after the tree stage
   and the final stage.
+- The ECO rounds take out the flow's own delay buffer ahead of registers
+  that are alone at the latest arrival (`clk_trim_*` feeding only
+  buffers, when the registers below it lead all others by 0.02 ns or more),
+  before they plan the trim (R39, R41). Without it (R37, f0f5ce4) the
+  rounds added 182 trim buffers and the clock trees took 12.624 mW.
 
 Open for release 1.2:
 
-- R37 (f0f5ce4, clean `make signoff`, record `runs/r37_release_1_2.rst`)
-  reached its views; its sign-off run, `--record`, `runs/signoff.csv`,
-  `--release`, `make checks`, the integration notes' tables and tag
-  `v1.2` are still to do. The release 1.2 aims on its final database,
-  by `scripts/targets.py` as `make check_targets` runs it:
-  - met: `clk` latest 2.228 ns at slow (earliest 1.848, mean 1.956),
-    spread 0.380 ns, trees apart −0.005 ns slow and +0.005 ns fast, cell
-    area 941,015 µm² (flow report), clock fanout 8 at most, station
-    memory leads 0.600 to 0.923 ns, model error at fast 0.087 ns;
-  - missed: clock cells added after detailed route, 182 trim buffers
-    against 100; model error at slow, worst 0.144 ns against 0.1 (997 of
-    5,552 registers over); mask memory leads 0.693 to 1.058 ns against
-    1.0, at the two latest registers `u_hit.mask_rdata[4]` and `[24]`.
-  - sign-off (`signoff run --record` on R37's database, 14:37 to 15:47
-    UTC): every check passed but `goals`, where the clock trees took
-    12.624 mW against 12.5 (R29 15.7); total power 46.868 mW, within
-    47.0 (R29 49.9); setup +0.146 ns, hold +0.012 ns. SIGNOFF FAIL on that
-    goal; its figures were not committed to `runs/signoff.csv`.
-- The trims and the late mask registers have one cause: the tree stage
-  left `u_hit.mask_rdata[4]` and `[24]` 0.035 ns behind every other
-  register, and each ECO round trims every register more than 0.38 ns
-  ahead of the latest.
-- R39 (`runs/r39_eco_delay_removal.rst`) rebuilt R37's stages through
-  detailed route and ran on with commit 2f8ea31, whose ECO rounds take out the
-  flow's own delay buffer ahead of such registers (`clk_trim_190`). It met
-  every release 1.2 aim but the model error at slow: 73 clock cells after
-  detailed route, clk 1.811 to 2.189 ns (spread 0.378), mask memory leads
-  0.651 to 0.940 ns, clock power 12.434 mW and total power 46.684 mW in
-  its sign-off run, which failed only on `record` (the moved power
-  figure); model error 0.137 ns slow, 0.087 ns fast. `--record` and
-  `--release` were not run on it, and 456811c takes 2f8ea31 out of main
-  again, so main's flow is still R37's.
-- The model error has had four attempts (R31, R37, R38, R40; run
-  records). The best is R39's 0.137 ns on R37's tree; R40, the rule also
+- R41 (4cd6bbc, clean `make signoff`, record `runs/r41_clean_signoff.rst`)
+  gave R39's figures (`runs/r39_eco_delay_removal.rst`) at every stage after placement. Its sign-off run
+  inside `make signoff` failed only on `record`, because
+  `runs/signoff.csv` then held release 1.1's power (49.949 mW); the
+  `--record` run on its database (from 83b7e5b, which changes no flow
+  input) ended SIGNOFF PASS with 30 checks passed, `faults` among them,
+  and commit 7977851 holds its figures. Still to do: `--release`, the
+  integration notes' tables, the table above, and tag `v1.2`.
+- The release 1.2 aims on R41's final database, by `scripts/targets.py`
+  as `make check_targets` runs it:
+  - met: 73 clock cells added after detailed route (at most 100); `clk`
+    latest 2.189 ns at slow (earliest 1.811, mean 1.939), spread 0.378 ns;
+    trees apart +0.012 ns slow and +0.013 ns fast; SRAM leads 0.651 to
+    0.940 ns (mask) and 0.601 to 0.821 ns (stations); model error at fast
+    0.087 ns; clock fanout 8 at most;
+  - missed, listed in `signoff/pending`: model error at slow, worst
+    0.137 ns at `u_hit.seg_data[97]` against 0.1 (474 of 5,552 registers
+    over).
+  - sign-off goals: clock trees 12.434 mW (at most 12.5; R29 15.7), total
+    power 46.684 mW (at most 47.0; R29 49.9), cell area 939,371 µm² (at
+    most 958,241); setup +0.146 ns, hold +0.014 ns at fast.
+- The model error has had five attempts (R31, R37, R38, R40, R39; run
+  records). The best is R39's 0.137 ns on R37's tree, which R41 repeats; R40, the rule also
   on leaves of 500 µm or more, read 0.184 ns slow and 0.116 ns fast.
   The cause: the estimator gives every clock net one wire, while the routed rule nets have a fifth less capacitance and, vias
   counted, half the resistance per µm of the long leaves. R38 built the
@@ -211,7 +211,7 @@ Open for release 1.2:
   of R37's 5 h 10 min.
 
 Runs at a pinned thread count repeat. R28, a clean `make signoff` of
-1c36753 on this machine, repeated R24's clock tree and global route and
+1c36753 on an earlier machine, repeated R24's clock tree and global route and
 the first ECO round of R25 pass c to the last digit, and the placed
 databases of R34 and R35 are byte for byte R29's.
 
@@ -241,8 +241,8 @@ Noticed and left:
 - Sign-off's DRC deck does not check density, and the SRAMs are black
   boxes in DRC and LVS.
 
-CI (`.ci/run`, empty home folder) passed 11 of 11 steps at cebfa9b in
-504 s, in a fresh clone, on the machine of R39 (539fe9f took 1,140 s on the
+CI (`.ci/run`, empty home folder) passed 12 of 12 steps at 83b7e5b in
+564 s, in a fresh clone, on the machine of R41 (539fe9f took 1,140 s on an
 earlier one).
 
 The run table in `runs/runs.rst` has every run, the failed ones too.
