@@ -8,8 +8,9 @@ through detailed route from it. The clone was then moved to 2f8ea31, which
 changes only ``flow/eco_extract.tcl`` and ``flow/eco.tcl``, inputs of the
 ECO stages alone, and ``make signoff THREADS=8`` went on from there; the
 content stamps rebuilt nothing before the first ECO stage. Commit 456811c
-takes 2f8ea31 out of main again, so the flow on main is still the one
-that R37 ran, and R39's database is not rebuilt by main.
+took 2f8ea31 out of main, and 4cd6bbc put it back; R41, a clean ``make
+signoff`` of 4cd6bbc, gave R39's figures at every stage
+(:doc:`r41_clean_signoff`).
 
 R40 is a trial branch of 6feb59a, run to detailed route only.
 

@@ -440,7 +440,7 @@ specification's uncertainties; before the clock tree, clocks are ideal.
      -
      - :doc:`r37_release_1_2`
    * - R39
-     - 2f8ea31 (stages through detailed route from 6feb59a, inputs unchanged), make signoff; reverted on main by 456811c
+     - 2f8ea31 (stages through detailed route from 6feb59a, inputs unchanged), make signoff; reverted on main by 456811c, restored by 4cd6bbc
      - views (1 h 56 min on a faster machine); one delay buffer taken out, 73 clock cells after detailed route, clk 1.811 to 2.189 ns (spread 0.378); clock power 12.434 mW, total 46.684 mW; sign-off FAIL on record alone (power moved); model error 0.137 ns slow / 0.087 fast
      - +0.146 (sign-off)
      - 0
