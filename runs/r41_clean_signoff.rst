@@ -74,6 +74,12 @@ to 10:10, DRC 1,921 s: ``SIGNOFF PASS murre_tfp: 30 passed; not
 applicable: frozen, rebuilt, levels, record``. It wrote the figures now in
 ``runs/signoff.csv``.
 
+A plain ``signoff run -j 8 --out build/signoff/check`` on the same
+database, from a clone of 7977851 (the recorded figures and
+``signoff/pending`` committed), 10:10 to 10:45, DRC 1,983 s, ended
+``SIGNOFF PASS murre_tfp: 31 passed; not applicable: frozen, rebuilt,
+levels``, ``record`` 18 of 18 and ``faults`` 1 of 1 among them.
+
 .. list-table::
    :header-rows: 1
 

@@ -18,7 +18,9 @@ empty build folder, reached the end of its views in 1 h 52 min and ended
 in 2 h 29 min. `signoff run --record` on its database ended `SIGNOFF PASS
 murre_tfp: 30 passed; not applicable: frozen, rebuilt, levels, record`
 (clock trees 12.434 mW against the goal of 12.5, total power 46.684 mW),
-and `runs/signoff.csv` holds its figures since commit 7977851. The
+and `runs/signoff.csv` holds its figures since commit 7977851. A plain
+`signoff run` on the same database from 7977851 ended `SIGNOFF PASS
+murre_tfp: 31 passed; not applicable: frozen, rebuilt, levels`. The
 targets check of `make checks` misses one aim, the tree stage's model
 error at the slow corner (0.137 ns against 0.1), which
 `signoff/pending` lists; so `make signoff` still exits 1. `--release` has
@@ -181,7 +183,9 @@ Open for release 1.2:
   `runs/signoff.csv` then held release 1.1's power (49.949 mW); the
   `--record` run on its database (from 83b7e5b, which changes no flow
   input) ended SIGNOFF PASS with 30 checks passed, `faults` among them,
-  and commit 7977851 holds its figures. Still to do: `--release`, the
+  and commit 7977851 holds its figures; a plain `signoff run` from
+  7977851 on the same database then passed 31 checks, `record` among
+  them. Still to do: `--release`, the
   integration notes' tables, the table above, and tag `v1.2`.
 - The release 1.2 aims on R41's final database, by `scripts/targets.py`
   as `make check_targets` runs it:
