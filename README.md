@@ -245,8 +245,8 @@ Noticed and left:
 - Sign-off's DRC deck does not check density, and the SRAMs are black
   boxes in DRC and LVS.
 
-CI (`.ci/run`, empty home folder) passed 12 of 12 steps at 83b7e5b in
-564 s, in a fresh clone, on the machine of R41 (539fe9f took 1,140 s on an
+CI (`.ci/run`, empty home folder) passed 12 of 12 steps at 109d5cb in
+728 s, in a fresh clone, on the machine of R41 (83b7e5b: 12 of 12 in 564 s) (539fe9f took 1,140 s on an
 earlier one).
 
 The run table in `runs/runs.rst` has every run, the failed ones too.
